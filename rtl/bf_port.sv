@@ -1,0 +1,141 @@
+// Beamformer read port
+
+module bf_port (
+  input  logic        bf_clk,
+  input  logic        bf_rst_n,
+  input  logic        core_rst_bf_n,
+
+  input  logic        bf_rd_en,
+  input  logic [7:0]  bf_rd_addr,
+  output logic [31:0] bf_rd_data,
+
+  input  logic [3:0]  pub_valid,
+  input  logic [3:0]  pub_sel,
+  output logic [3:0]  ack_sel,
+
+  output logic        bf_ram_men,
+  output logic        bf_ram_sel,
+  output logic [7:0]  bf_ram_addr,
+  input  logic [31:0] bf_ram_dout0,
+  input  logic [31:0] bf_ram_dout1
+);
+
+  // Clear the publish state on either reset
+  logic publish_rst_n;
+
+  assign publish_rst_n = bf_rst_n & core_rst_bf_n;
+
+  // Register the port
+  logic       read_en;
+  logic [7:0] read_addr;
+
+  always_ff @(posedge bf_clk or negedge bf_rst_n) begin
+    if (!bf_rst_n) begin
+      read_en   <= 1'b0;
+      read_addr <= 8'd0;
+    end else begin
+      read_en   <= bf_rd_en;
+      read_addr <= bf_rd_addr;
+    end
+  end
+
+  // Synchronize the publish state
+  logic [3:0] pending_valid;
+  logic [3:0] pending_sel;
+
+  sync_2ff #(
+    .WIDTH (8)
+  ) u_sync_pub (
+    .clk   (bf_clk),
+    .rst_n (publish_rst_n),
+    .d     ({pub_valid, pub_sel}),
+    .q     ({pending_valid, pending_sel})
+  );
+
+  // Choose this read's buffer
+  logic [1:0] read_chan;
+  logic       read_word0;
+  logic       use_valid;
+  logic       use_sel;
+  logic [3:0] applied_valid;
+  logic [3:0] applied_sel;
+
+  assign read_chan  = read_addr[7:6];
+  assign read_word0 = (read_addr[5:0] == 6'd0);
+  assign use_valid  = read_word0 ? pending_valid[read_chan] : applied_valid[read_chan];
+  assign use_sel    = read_word0 ? pending_sel[read_chan] : applied_sel[read_chan];
+
+  // Apply at word 0
+  always_ff @(posedge bf_clk or negedge publish_rst_n) begin
+    if (!publish_rst_n) begin
+      applied_valid <= 4'd0;
+      applied_sel   <= 4'd0;
+    end else if (read_en && read_word0) begin
+      applied_valid[read_chan] <= pending_valid[read_chan];
+      applied_sel[read_chan]   <= pending_sel[read_chan];
+    end
+  end
+
+  assign ack_sel = applied_sel;
+
+  // Read only the buffer in use, so that port B never meets a core write to the other one
+  assign bf_ram_men  = read_en & use_valid;
+  assign bf_ram_sel  = use_sel;
+  assign bf_ram_addr = read_addr;
+
+  // Pipe the read
+  logic        stage1_en;
+  logic        stage2_en;
+  logic        stage1_valid;
+  logic        stage2_valid;
+  logic        stage1_sel;
+  logic        stage2_sel;
+  logic [31:0] dout0_q;
+  logic [31:0] dout1_q;
+
+  always_ff @(posedge bf_clk or negedge bf_rst_n) begin
+    if (!bf_rst_n) begin
+      stage1_en  <= 1'b0;
+      stage2_en  <= 1'b0;
+      stage1_sel <= 1'b0;
+      stage2_sel <= 1'b0;
+    end else begin
+      stage1_en  <= read_en;
+      stage2_en  <= stage1_en;
+      stage1_sel <= use_sel;
+      stage2_sel <= stage1_sel;
+    end
+  end
+
+  always_ff @(posedge bf_clk or negedge publish_rst_n) begin
+    if (!publish_rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= read_en & use_valid;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  // Capture the macro outputs
+  always_ff @(posedge bf_clk) begin
+    dout0_q <= bf_ram_dout0;
+    dout1_q <= bf_ram_dout1;
+  end
+
+  // Register the output
+  always_ff @(posedge bf_clk or negedge bf_rst_n) begin
+    if (!bf_rst_n) begin
+      bf_rd_data <= 32'd0;
+    end else if (stage2_en) begin
+      if (!stage2_valid) begin
+        bf_rd_data <= 32'd0;
+      end else if (stage2_sel) begin
+        bf_rd_data <= dout1_q;
+      end else begin
+        bf_rd_data <= dout0_q;
+      end
+    end
+  end
+
+endmodule
