@@ -1,0 +1,271 @@
+// Block-floating bank loader
+
+module bfp_loader (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         start,
+  input  logic [1:0]   start_chan,
+  input  logic         start_bank,
+  input  logic [31:0]  start_mag_or,
+  output logic         busy,
+  output logic         done,
+  output logic [4:0]   shift,
+  output logic         past_half,
+  output logic         writing,
+
+  output logic         ld_req,
+  output logic [1:0]   ld_chan,
+  output logic         ld_bank,
+  output logic [4:0]   ld_slot,
+  input  logic         ld_valid,
+  input  logic [4:0]   ld_slot_out,
+  input  logic [255:0] ld_data,
+
+  output logic         a_wen_a,
+  output logic [7:0]   a_addr_a,
+  output logic [31:0]  a_din_a,
+  output logic         a_wen_b,
+  output logic [7:0]   a_addr_b,
+  output logic [31:0]  a_din_b,
+  output logic         v_wen_a,
+  output logic [7:0]   v_addr_a,
+  output logic [31:0]  v_din_a,
+  output logic         v_wen_b,
+  output logic [7:0]   v_addr_b,
+  output logic [31:0]  v_din_b
+);
+
+  localparam int SLOTS = 32;
+  localparam int DIAGONAL_SLOT = 30;
+  localparam int HEADROOM_BIT = 13;
+  localparam logic [15:0] ONE = 16'h4000;
+
+  // Entry (row, column) held by a lane at an off-diagonal slot. Entry n = 4 * slot + lane
+  // in row-major order of the upper triangle, as the accumulator stores it.
+  function automatic logic [7:0] slot_entry(input logic [4:0] slot, input logic [1:0] lane);
+    logic [6:0] n;
+    logic [6:0] first;
+    logic [7:0] entry;
+    n = {slot, lane};
+    first = 7'd0;
+    entry = 8'd0;
+    for (int row = 0; row < 15; row++) begin
+      if (n >= first && n < first + 7'(15 - row)) begin
+        entry = {4'(row), 4'(row + 1) + 4'(n - first)};
+      end
+      first = first + 7'(15 - row);
+    end
+    return entry;
+  endfunction
+
+  function automatic logic [15:0] mantissa(input logic [31:0] word, input logic [4:0] amount);
+    logic signed [32:0] scaled;
+    logic signed [32:0] rounded;
+    scaled = $signed({word, 1'b0}) >>> amount;
+    rounded = (scaled + 33'sd1) >>> 1;
+    if (rounded > 33'sd32767) begin
+      return 16'h7fff;
+    end else if (rounded < -33'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return rounded[15:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] negate(input logic [15:0] value);
+    return (value == 16'h8000) ? 16'h7fff : -value;
+  endfunction
+
+  function automatic logic half_crossed(input logic [1:0] re_top, input logic [1:0] im_top);
+    return (re_top[1] ^ re_top[0]) | (im_top[1] ^ im_top[0]);
+  endfunction
+
+  logic [5:0]   next_slot;
+  logic [1:0]   in_flight;
+  logic         raw_full;
+  logic [4:0]   raw_slot;
+  logic [255:0] raw_data;
+  logic         held_full;
+  logic [4:0]   held_slot;
+  logic [15:0]  held [0:7];
+  logic [1:0]   write_lane;
+  logic [5:0]   slots_written;
+  logic [7:0]   identity_count;
+
+  // Find the block exponent
+  logic [4:0] top_bit;
+  logic [4:0] start_shift;
+
+  always_comb begin
+    top_bit = 5'd0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (start_mag_or[bit_index]) begin
+        top_bit = 5'(bit_index);
+      end
+    end
+    start_shift = (top_bit > 5'(HEADROOM_BIT)) ? top_bit - 5'(HEADROOM_BIT) : 5'd0;
+  end
+
+  // Request slots, keeping at most two in flight or held
+  logic request_ok;
+  logic move_raw;
+
+  assign request_ok = busy && (next_slot < 6'(SLOTS)) && ({1'b0, in_flight} + 3'(raw_full) + 3'(held_full) < 3'd2);
+  assign move_raw = raw_full && !held_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      shift <= 5'd0;
+      ld_req <= 1'b0;
+      ld_chan <= 2'd0;
+      ld_bank <= 1'b0;
+      ld_slot <= 5'd0;
+      next_slot <= 6'd0;
+      in_flight <= 2'd0;
+      raw_full <= 1'b0;
+      held_full <= 1'b0;
+      write_lane <= 2'd0;
+      slots_written <= 6'd0;
+      identity_count <= 8'd0;
+    end else begin
+      done <= 1'b0;
+      ld_req <= 1'b0;
+
+      if (start) begin
+        busy <= 1'b1;
+        shift <= start_shift;
+        ld_chan <= start_chan;
+        ld_bank <= start_bank;
+        next_slot <= 6'd0;
+        slots_written <= 6'd0;
+        identity_count <= 8'd0;
+      end
+
+      if (request_ok) begin
+        ld_req <= 1'b1;
+        ld_slot <= next_slot[4:0];
+        next_slot <= next_slot + 6'd1;
+      end
+
+      in_flight <= in_flight + 2'(request_ok) - 2'(ld_valid);
+
+      // Capture the response, then hand it to the write stage
+      if (ld_valid) begin
+        raw_full <= 1'b1;
+      end else if (move_raw) begin
+        raw_full <= 1'b0;
+      end
+
+      if (move_raw) begin
+        held_full <= 1'b1;
+        write_lane <= 2'd0;
+      end else if (held_full) begin
+        write_lane <= write_lane + 2'd1;
+        if (write_lane == 2'd3) begin
+          held_full <= 1'b0;
+          slots_written <= slots_written + 6'd1;
+        end
+      end
+
+      if (busy && identity_count < 8'd128) begin
+        identity_count <= identity_count + 8'd1;
+      end
+
+      if (busy && !start && slots_written == 6'(SLOTS) && identity_count == 8'd128) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+  // Response and mantissa registers
+  always_ff @(posedge clk) begin
+    if (ld_valid) begin
+      raw_data <= ld_data;
+      raw_slot <= ld_slot_out;
+    end
+
+    if (move_raw) begin
+      held_slot <= raw_slot;
+      for (int word = 0; word < 8; word++) begin
+        held[word] <= mantissa(raw_data[32 * word +: 32], shift);
+      end
+    end
+  end
+
+  // Write one lane's entry and its mirror, or two diagonal entries, per cycle
+  logic [7:0]  entry;
+  logic [3:0]  diagonal;
+  logic [15:0] lane_re;
+  logic [15:0] lane_im;
+  logic        diagonal_slot;
+
+  assign entry = slot_entry(held_slot, write_lane);
+  assign diagonal = {held_slot[0], write_lane, 1'b0};
+  assign lane_re = held[{write_lane, 1'b0}];
+  assign lane_im = held[{write_lane, 1'b1}];
+  assign diagonal_slot = held_slot >= 5'(DIAGONAL_SLOT);
+
+  logic [31:0] next_din_a;
+  logic [31:0] next_din_b;
+
+  always_comb begin
+    if (diagonal_slot) begin
+      next_din_a = {lane_re, 16'd0};
+      next_din_b = {lane_im, 16'd0};
+    end else begin
+      next_din_a = {lane_re, lane_im};
+      next_din_b = {lane_re, negate(lane_im)};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_wen_a <= 1'b0;
+      a_wen_b <= 1'b0;
+      v_wen_a <= 1'b0;
+      v_wen_b <= 1'b0;
+      past_half <= 1'b0;
+    end else begin
+      a_wen_a <= held_full;
+      a_wen_b <= held_full;
+      v_wen_a <= busy && identity_count < 8'd128;
+      v_wen_b <= busy && identity_count < 8'd128;
+
+      if (start) begin
+        past_half <= 1'b0;
+      end else if (held_full) begin
+        past_half <= past_half | half_crossed(next_din_a[31:30], next_din_a[15:14])
+                   | half_crossed(next_din_b[31:30], next_din_b[15:14]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_full) begin
+      a_addr_a <= diagonal_slot ? {diagonal, diagonal} : entry;
+      a_addr_b <= diagonal_slot ? {diagonal + 4'd1, diagonal + 4'd1} : {entry[3:0], entry[7:4]};
+      a_din_a <= next_din_a;
+      a_din_b <= next_din_b;
+    end
+
+    // Write the identity into V, two words a cycle
+    v_addr_a <= {identity_count[6:0], 1'b0};
+    v_addr_b <= {identity_count[6:0], 1'b1};
+    v_din_a <= (identity_count[6:3] == {identity_count[2:0], 1'b0}) ? {ONE, 16'd0} : 32'd0;
+    v_din_b <= (identity_count[6:3] == {identity_count[2:0], 1'b1}) ? {ONE, 16'd0} : 32'd0;
+  end
+
+  assign writing = a_wen_a | a_wen_b | v_wen_a | v_wen_b;
+
+  // A response can only land while the raw register is free or being emptied
+  always_ff @(posedge clk) begin
+    if (ld_valid) begin
+      a_response: assert (!raw_full || move_raw);
+    end
+  end
+
+endmodule
