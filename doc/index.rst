@@ -1,0 +1,12 @@
+RFI weight engine slice
+=======================
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   accumulator
+   jacobi
+   projection
+   design_review
