@@ -475,17 +475,16 @@ the read port, which goes on answering reads, with 0 for every channel.
      - The beamformer port keeps serving reads, and every channel reads as 0 from the
        moment ``rst_n`` asserts until the channel's next update is published and applied.
    * - ``bf_rst_n``
-     - The read pipeline and the pending and applied buffer of every channel.
-       ``bf_rd_data`` is 0 and reads are ignored while the reset is low.
+     - The read pipeline and the applied buffer of every channel. ``bf_rd_data`` is 0 and
+       reads are ignored while the reset is low.
      - The core keeps running. The acknowledgement of every channel falls to select 0, so
        the next update of a channel whose select is 1 is dropped unless a word 0 read of
        that channel applies the published buffer first.
 
-A beamformer reset also clears the pending state, which the synchronizers refill from
-the core's valid and select bits within two ``bf_clk`` cycles of the release. A word 0
-read sampled at the first accepting edge after the release (see below) therefore still
-finds nothing pending and reads 0. A word 0 read sampled at any later edge applies the
-published buffer. Reads of other words return 0 until a word 0 read has applied it.
+A beamformer reset alone leaves the synchronizers of the core's valid and select bits as
+they were, because only the core reset clears them. The first word 0 read of a channel
+after the release therefore applies the published buffer, from the first accepting edge
+on. Reads of other words return 0 until a word 0 read has applied it.
 
 First accepted cycle
 ~~~~~~~~~~~~~~~~~~~~

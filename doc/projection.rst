@@ -261,12 +261,13 @@ applied buffer (``bf_ram_sel``), so it never meets a core write.
    * - no read
      - ``bf_rd_data`` holds
 
-The beamformer reset clears the port registers, the pipeline, ``bf_rd_data``, the pending
-and the applied state. The core reset seen in the beamformer domain (``core_rst_bf_n``)
+The beamformer reset clears the port registers, the pipeline, ``bf_rd_data`` and the
+applied state. It leaves the publish synchronizers alone, because they follow the core's
+bits, which it does not change. The core reset seen in the beamformer domain (``core_rst_bf_n``)
 clears the pending and applied state and the valid bits of reads in flight, so every
 channel reads 0 from the moment ``rst_n`` asserts until its next update is published and
-applied. After a beamformer reset alone, the pending state is taken again from the core
-within two edges, and the first word 0 read of each channel applies it. ``ack_sel`` falls
+applied. After a beamformer reset alone, the first word 0 read of each channel applies the
+pending state. ``ack_sel`` falls
 to 0 meanwhile, so the next update of a channel whose select is 1 is dropped unless a word
 0 read comes first.
 

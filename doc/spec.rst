@@ -135,9 +135,9 @@ keeps the two ports on different buffers of a channel.
 
 A core reset clears the publish state in both domains, through ``u_rst_core_bf`` on the
 beamformer side, so every channel reads as zero until its next update. A beamformer reset
-clears the read pipeline and the beamformer side of the publish state only. Its
-synchronizers then refill from the core's bits, and the published buffers are applied
-again at the next word 0 read. The reset lengths, the first accepted cycles and
+clears the read pipeline and the applied buffers only. The synchronizers of the core's
+bits are cleared by the core reset alone, so the published buffers are applied again at
+the first word 0 read after the release. The reset lengths, the first accepted cycles and
 the behavior of each reset alone are given in the interface document.
 
 Memories

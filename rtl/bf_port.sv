@@ -40,6 +40,8 @@ module bf_port (
   end
 
   // Synchronize the publish state
+  // Only the core reset clears these stages. A beamformer reset alone leaves the core's bits
+  // as they were, so the first word 0 read after it already finds the published buffer.
   logic [3:0] pending_valid;
   logic [3:0] pending_sel;
 
@@ -47,7 +49,7 @@ module bf_port (
     .WIDTH (8)
   ) u_sync_pub (
     .clk   (bf_clk),
-    .rst_n (publish_rst_n),
+    .rst_n (core_rst_bf_n),
     .d     ({pub_valid, pub_sel}),
     .q     ({pending_valid, pending_sel})
   );
