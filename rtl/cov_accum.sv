@@ -299,25 +299,78 @@ module cov_accum (
 
   assign seq_vector = seq_buffer ? vec_data[511:256] : vec_data[255:0];
 
-  for (genvar l = 0; l < 4; l++) begin : g_lane
-    accum_lane #(
-      .LANE (l)
-    ) u_lane (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .seq_valid  (seq_valid),
-      .seq_slot   (seq_count[4:0]),
-      .seq_chan   (seq_chan),
-      .seq_bank   (seq_bank),
-      .seq_first  (seq_first),
-      .seq_vector (seq_vector),
-      .ld_issue   (ld_issue),
-      .ld_addr    (ld_queue[0]),
-      .rd_re      (ld_data[64*l +: 32]),
-      .rd_im      (ld_data[64*l+32 +: 32]),
-      .mag_or     (lane_mag_or[l])
-    );
-  end
+  // Instantiate the lanes by name, because the floorplan finds their macros by instance name
+  accum_lane #(
+    .LANE (0)
+  ) u_lane0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .seq_valid  (seq_valid),
+    .seq_slot   (seq_count[4:0]),
+    .seq_chan   (seq_chan),
+    .seq_bank   (seq_bank),
+    .seq_first  (seq_first),
+    .seq_vector (seq_vector),
+    .ld_issue   (ld_issue),
+    .ld_addr    (ld_queue[0]),
+    .rd_re      (ld_data[31:0]),
+    .rd_im      (ld_data[63:32]),
+    .mag_or     (lane_mag_or[0])
+  );
+
+  accum_lane #(
+    .LANE (1)
+  ) u_lane1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .seq_valid  (seq_valid),
+    .seq_slot   (seq_count[4:0]),
+    .seq_chan   (seq_chan),
+    .seq_bank   (seq_bank),
+    .seq_first  (seq_first),
+    .seq_vector (seq_vector),
+    .ld_issue   (ld_issue),
+    .ld_addr    (ld_queue[0]),
+    .rd_re      (ld_data[95:64]),
+    .rd_im      (ld_data[127:96]),
+    .mag_or     (lane_mag_or[1])
+  );
+
+  accum_lane #(
+    .LANE (2)
+  ) u_lane2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .seq_valid  (seq_valid),
+    .seq_slot   (seq_count[4:0]),
+    .seq_chan   (seq_chan),
+    .seq_bank   (seq_bank),
+    .seq_first  (seq_first),
+    .seq_vector (seq_vector),
+    .ld_issue   (ld_issue),
+    .ld_addr    (ld_queue[0]),
+    .rd_re      (ld_data[159:128]),
+    .rd_im      (ld_data[191:160]),
+    .mag_or     (lane_mag_or[2])
+  );
+
+  accum_lane #(
+    .LANE (3)
+  ) u_lane3 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .seq_valid  (seq_valid),
+    .seq_slot   (seq_count[4:0]),
+    .seq_chan   (seq_chan),
+    .seq_bank   (seq_bank),
+    .seq_first  (seq_first),
+    .seq_vector (seq_vector),
+    .ld_issue   (ld_issue),
+    .ld_addr    (ld_queue[0]),
+    .rd_re      (ld_data[223:192]),
+    .rd_im      (ld_data[255:224]),
+    .mag_or     (lane_mag_or[3])
+  );
 
   // Magnitude of the latest snapshot per channel
   logic [31:0] mag_last [4];

@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading concrete cases through it. Each
+row gives the failing case, its severity, the fix or the reason for none, and the bench run,
+test or flow step that covers it. Bench runs are named by their ``+test`` plusarg. Rows 11
+to 14 come from a second reading of the plan, and row 15 from the first implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Valid and select crossed to ``bf_clk`` together. The first update set both in one
+       core cycle, so one beamformer cycle could read an unwritten buffer. A core reset
+       cleared both at once, and with ``bf_clk`` stopped a later update could overwrite
+       the buffer that the beamformer resumes on.
+     - serious
+     - One bit changes per event. The first update writes the selected buffer and raises
+       valid alone, later updates flip the select alone, ``u_bfport`` acknowledges each
+       flip, and an update that finds its previous flip unacknowledged is dropped and
+       reported. A core reset clears the beamformer side through ``u_rst_core_bf``.
+     - ``workload`` (first update after reset), ``reset`` (core reset alone in mid-read),
+       ``bf_stop`` (``bf_clk`` stopped across two updates). Crossings check at sign-off.
+   * - 2
+     - A select flip in mid-pass tore a beam: elements 0 to 7 came from one update and 8
+       to 15 from the next.
+     - serious
+     - The flip is pending in ``u_bfport`` and is applied at the read of the channel's word
+       0. The interface document states the read order.
+     - ``workload`` (flips landing at words 2, 16, 32 and 63), ``bf_stop`` (further
+       offsets), and the projection unit bench (all 64 offsets).
+   * - 3
+     - An integration of 65,536 snapshots of -128-128j wrapped the diagonal sums, which
+       reach 2^31.
+     - serious
+     - The length stops at 65,532 snapshots, and ``SET_LENGTH`` rejects longer values as
+       bad packets.
+     - ``longest`` (65,532 snapshots of full-scale negative samples, 9.2 million cycles,
+       run outside the sign-off list because it takes about a minute), the Jacobi unit
+       bench (the same bank), ``stream`` (rejected lengths).
+   * - 4
+     - At 1,024 snapshots the fourth update took 78,192 cycles, and a change from 8,192 to
+       2,048 made all four channels end together.
+     - serious
+     - The length is at least 2,048 snapshots (3,072 at four multipliers). A change takes
+       effect at channel 0's next integration start, every channel restarts with its
+       quarter offset, and the cut integrations are discarded and reported.
+     - ``length`` (2,048 to 4,096 to 2,048, update bound asserted, ``CUT`` statuses).
+   * - 5
+     - A weight packet during that channel's projection met its reads on the single-port
+       memory, and unwritten weights were projected from random memory.
+     - minor
+     - Writes win the port and the read waits. Each element is taken old or new and the
+       status flags the overlap. Unwritten beams publish zeros. The larger memory that the
+       case suggested was not taken, because the requirements fix a 256x32 macro.
+     - ``weights``, and gate simulation from random memory contents at sign-off.
+   * - 6
+     - The loader needed the largest of all 256 words before converting, so two passes.
+     - minor
+     - The lanes OR the magnitudes of the final snapshot's sums, so one pass suffices.
+     - Jacobi unit bench (exponent and every loaded entry), ``workload`` (bit-exact).
+   * - 7
+     - The step budget left out the rotator's drain between its last issue and last write.
+     - minor
+     - A drain of about 6 cycles a step is in the budget.
+     - ``workload`` figure ``update_cycles``.
+   * - 8
+     - ``update_cycles`` started after accumulation and stopped at the core's flip, so it
+       missed up to about 75 cycles.
+     - minor
+     - It counts from the cycle after the last ingress word of the final snapshot to the
+       published buffer's arrival in ``u_bfport``.
+     - ``workload`` figure, held to the locked goal by sign-off.
+   * - 9
+     - The east column could not be built as drawn, with the output buffers in the corners
+       and the loader facing the back of ``u_ram_a``.
+     - minor
+     - The output buffers face each other at mid-height of the east edge with ``u_bfport``
+       between them, the projector pair sits above and ``u_ram_win`` below, and the
+       loader sits in the A and V channel.
+     - Floorplan check in CI (pin sides, macro orientation) and the placed layout picture.
+   * - 10
+     - Macro input hold is about 1.0 ns for data at the slow corner, and about 850 macro
+       inputs are driven from flops.
+     - minor
+     - Macro clock pins are scheduled about 0.3 ns ahead of the registers' mean arrival,
+       and delay cells cover the rest, counted as hold buffers.
+     - Hold at the slow and fast corners at sign-off, and the hold-buffer area script.
+   * - 11
+     - With full-scale real input weights and an interferer u of +-1/4, P w reaches 1.25
+       times full scale on six elements. Saturating them left the null only 8.5 dB deep.
+     - serious
+     - Projected weights are stored at a quarter of the input scale, which holds the worst
+       case of 3.54 times full scale.
+     - ``weights`` (full-scale weights), projection unit bench and model self test.
+   * - 12
+     - Each vector that one channel loses delayed its integration end by 136 cycles, so
+       after 512 losses two channels ended together and the second update missed the bound.
+     - serious
+     - Every integration end is timed by one shared counter of 136-cycle frames. Lost
+       vectors only lower the reported snapshot count. An end that arrives while the
+       engine is busy waits in a queue of one per channel.
+     - ``stream`` (dropped, lost and cut vectors on one channel, ends in place).
+   * - 13
+     - One beam's weight packet marked the whole channel as written, so the three other
+       beams were published from uninitialized memory.
+     - serious
+     - Sixteen written flags, one per channel and beam, set when the packet's last element
+       is stored. A beam whose flag is clear publishes zeros.
+     - ``weights`` (one beam written, three not).
+   * - 14
+     - After reset, channel c's first integration was (c + 1) quarters long, so its
+       eigenvalues missed a threshold set for the full length and the first published
+       weights had no null.
+     - serious
+     - Channel c's first integration starts c quarters late and has the full length, after
+       reset and after every length change.
+     - ``weights`` (thresholds 1/64 below and above the full-length eigenvalue in the very
+       first update).
+   * - 15
+     - A word 0 read in the first two accepted cycles after a beamformer reset alone
+       returned 0, because the publish synchronizers were cleared with the read path.
+     - minor
+     - Only the core reset clears those synchronizers, so the first word 0 read applies the
+       published buffer.
+     - ``bf_stop``, ``reset``.
