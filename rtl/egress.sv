@@ -199,8 +199,10 @@ module egress (
       last_status      <= 64'd0;
     end else begin
       egress_overflows <= overflow_sum[16] ? 16'hFFFF : overflow_sum[15:0];
-      if (st_valid) begin
-        last_status[16*st_word0[11:10] +: 16] <= status_head;
+      for (int c = 0; c < 4; c++) begin
+        if (st_valid && st_word0[11:10] == 2'(c)) begin
+          last_status[16*c +: 16] <= status_head;
+        end
       end
     end
   end

@@ -257,11 +257,13 @@ module ingress #(
       if (payload && packet_op == OP_SET_LENGTH && length_ok) begin
         cfg_length <= data_q;
       end
-      if (payload && packet_op == OP_SET_THRESHOLD && packet_word == 5'd1) begin
-        cfg_threshold[32*packet_chan +: 32] <= {packet_hold, data_q};
-      end
-      if (header && header_op == OP_SET_NULLS) begin
-        cfg_nulls[2*chan_q +: 2] <= data_q[1:0];
+      for (int c = 0; c < 4; c++) begin
+        if (payload && packet_op == OP_SET_THRESHOLD && packet_word == 5'd1 && packet_chan == 2'(c)) begin
+          cfg_threshold[32*c +: 32] <= {packet_hold, data_q};
+        end
+        if (header && header_op == OP_SET_NULLS && chan_q == 2'(c)) begin
+          cfg_nulls[2*c +: 2] <= data_q[1:0];
+        end
       end
     end
   end
