@@ -5,10 +5,11 @@ The Jacobi engine (``u_jacobi``, module ``jacobi``) eigendecomposes one channel'
 16x16 Hermitian covariance at a time. The loader (``u_loader``) converts the
 finished bank of 32-bit sums into 16-bit block-floating entries of a working
 matrix A and writes the identity into the eigenvector matrix V. The sequencer
-(``u_ctrl``) then runs 5 sweeps of 15 steps. In each step the angle unit
-(``u_angle``) turns the pivots of 8 disjoint index pairs into rotations, and the
-rotator (``u_rot``) applies all 8 rotations to both sides of A and to the
-columns of V. A and V sit in two-port macros ``u_ram_a`` and ``u_ram_v``. When
+(``u_ctrl``) then runs 5 sweeps of 15 steps. In each step the rotator
+(``u_rot``) applies the rotations of 8 disjoint index pairs to both sides of A
+and to the columns of V. Meanwhile the angle unit (``u_angle``) turns the pivots
+of the next step into that step's rotations, as soon as the current step has
+written them. A and V sit in two-port macros ``u_ram_a`` and ``u_ram_v``. When
 the sweeps end, the diagonal of A times ``2^jac_exp`` holds the eigenvalues and
 the columns of V the eigenvectors. While the engine is idle, the projection unit
 reads A and V and borrows the rotator's multipliers.
@@ -62,19 +63,19 @@ until it has finished with A, V and the multipliers. ``jac_chan`` and
 Loading a bank
 --------------
 
-The loader takes the exponent from ``bank_mag_or``. Let p be the position of its
-leading one (p = -1 when it is zero). The shift is s = max(0, p - 13), which puts
-the largest magnitude just below 2^14 and keeps one bit of headroom. Every
-32-bit sum w becomes the mantissa
+The exponent is taken from ``bank_mag_or`` when the bank is queued. Let p be the
+position of its leading one (p = -1 when it is zero). The shift is
+s = max(0, p - 13), which puts the largest magnitude just below 2^14 and keeps
+one bit of headroom. Every 32-bit sum w becomes the mantissa
 
    m = sat16( floor( (floor(2w / 2^s) + 1) / 2 ) )
 
 which is w / 2^s rounded half up. When s is 0 the sums are taken as they are, so
 the exponent is never negative and a bank of small sums keeps its integer values.
 
-The loader reads the 32 slots in order through ``ld_req``, with at most two
-reads in flight or held. A response is captured unchanged, converted in the next
-cycle, and written in four cycles, one lane per cycle on both ports of
+The loader reads the 32 slots in order through ``ld_req`` and keeps one read in
+flight or held. A response is captured unchanged. In each of the next four
+cycles one lane is converted, and it is written a cycle later on both ports of
 ``u_ram_a``. The slot map is that of the accumulator, given under "Lane and slot
 map" in the covariance accumulator document. At an off-diagonal slot a lane holds
 entry (i, j) with i < j, and the loader writes A[i][j] = (m_re, m_im) on port A
@@ -84,8 +85,9 @@ saturates (-(-32768) = 32767), although no mantissa can reach -32768 when
 ``bank_mag_or`` is correct. At the same time the loader writes the identity into
 V, two words a cycle, with 1.0 = 16384 (14 fraction bits).
 
-The load takes 165 cycles when the accumulator is idle and about 550 cycles
-while snapshots arrive, when it answers only in its two idle cycles per snapshot.
+The load takes about 210 cycles when the accumulator is idle and about 550
+cycles while snapshots arrive, when it answers only in its two idle cycles per
+snapshot.
 
 Sweep schedule
 --------------
@@ -104,8 +106,7 @@ Each pair is ordered so that p < q. The 8 pairs cover all 16 indices, and every
 index pair occurs once per sweep.
 
 The 8 pairs split A into an 8x8 array of 2x2 blocks. Block (i, j) has rows
-p_i, q_i and columns p_j, q_j. A step computes the 36 blocks with i <= j, row by
-row from (0, 0) to (7, 7), as
+p_i, q_i and columns p_j, q_j. A step computes the 36 blocks with i <= j as
 
    B' = J_i^H B J_j
 
@@ -135,6 +136,25 @@ each pair, (V[r][p], V[r][q]) is one rotator pair.
 
 A step is 144 rotator pairs for A and 128 for V, which is 3,264 real products.
 
+The blocks of a step are independent of each other, so their order is free. The
+sequencer uses one fixed order in which the blocks holding the next step's
+pivots come first. Next pair k holds one index of current pair k - 1 and one of
+current pair k + 1 (pair 0 spans current pairs 0 and 1, pair 7 spans 6 and 7).
+This follows from the circle method and holds in every round, including the
+step from round 14 to round 0. Next pair k is therefore complete once the
+diagonal blocks of those two current pairs and the block between them are
+written.
+
+=========  ==========================================================================
+Position   Blocks
+=========  ==========================================================================
+0 to 15    (0,0) (1,1) (0,1) (2,2) (0,2) (3,3) (1,3) (4,4) (2,4) (5,5) (3,5) (6,6) (4,6) (7,7) (5,7) (6,7)
+16 to 35   The other 20 blocks with i < j, row by row
+=========  ==========================================================================
+
+Next pair k (k < 7) is complete after position 2k + 2, and pair 7 after
+position 15.
+
 Angle unit
 ----------
 
@@ -145,9 +165,8 @@ returns c = cos(theta) and sigma = sin(theta) e^(i phi). This J makes B'[p][q]
 zero in exact arithmetic.
 
 Angles are binary fractions of a turn in 20 bits (2^20 is a full turn) and wrap.
-Every pass is 16 CORDIC micro-rotations, i = 0 to 15, two per pipeline stage,
-with shifts that truncate toward minus infinity and the constants
-alpha_i = round(atan(2^-i) 2^20 / (2 pi)).
+Every pass is 16 CORDIC micro-rotations, i = 0 to 15, with shifts that truncate
+toward minus infinity and the constants alpha_i = round(atan(2^-i) 2^20 / (2 pi)).
 
 ==========  =========================================================================================
 Stage       Operation
@@ -167,7 +186,30 @@ difference formulas give Re sigma = sin(theta) cos(phi) and
 Im sigma = sin(theta) sin(phi) without a multiplier. When b is exactly zero the
 unit returns c = 16384 and sigma = 0, which leaves the pair unchanged.
 
-The unit is 28 stages long and takes one pair per cycle.
+The unit is iterative and does one micro-rotation per datapath and cycle. A
+vectoring datapath (22-bit x and y, 20-bit z) runs pass 1, the gain step and
+pass 2 of one pair. Two rotation datapaths (20 bits) run pass 3. Unit 0 turns
+theta and then theta - phi, while unit 1 turns theta + phi and holds its result
+until unit 0 is done. An input register takes the next pair while the current
+one is vectored.
+
+=====================  ======  ===============================================
+Phase                  Cycles  Datapath
+=====================  ======  ===============================================
+load                   1       Vectoring, from the input register
+pass 1                 16      Vectoring
+gain                   2       Shift-add terms, then x2 and y2
+pass 2                 16      Vectoring
+theta +- phi, fold     1       Vectoring loads the next pair in the same cycle
+pass 3, theta          16      Rotation 0 (rotation 1 turns theta + phi)
+theta - phi            17      Rotation 0, with c stored from the first turn
+rounding               1       Output register
+=====================  ======  ===============================================
+
+The vectoring datapath takes a new pair every 35 cycles, and a pair's angle
+appears 70 cycles after it is loaded. Pass 3 of one pair overlaps passes 1 and
+2 of the next. A pair thus costs 35 cycles, and 8 pairs take about 320 cycles
+from the first pivot read.
 
 Rotation arithmetic
 -------------------
@@ -202,36 +244,75 @@ after the last one, so the final A may use the full 16-bit range.
 is ``A[k][k].re * 2^jac_exp`` in the units of the covariance sums. V is never
 scaled.
 
+Lookahead
+---------
+
+The angles of step t + 1 are computed during step t. The sequencer watches the
+write port of ``u_ram_a`` for the 24 pivot words of the next round (A[p][p],
+A[q][q] and A[p][q] for each next pair, including a pivot that arrives as a
+conjugate mirror). When all three words of the next pair in line are written,
+it reads them back on port A of ``u_ram_a``, in three cycles that take priority
+over the operand fetch, and hands them to the angle unit. The pivots are read
+as the step writes them, before any halving that the next step applies. The
+angles go into a second set of 8 registers, which is copied into the step's own
+set when the next step starts. The last step of an update computes no
+lookahead.
+
+After the load every pivot of step 0 is in A, so the sequencer reads them at
+once and waits for the 8 angles before step 0 starts. That wait is 323 cycles
+and is not a turnaround.
+
+The window for the lookahead runs from the write of next pair 0's last pivot to
+the end of the step. Pair 0 is complete after the first three blocks, about 45
+to 65 cycles into the step. From there the angle unit needs about
+6 + 8 x 35 + 35 = 321 cycles: three pivot reads and their latency, 8 pairs on the
+vectoring datapath, and pass 3 of the last pair. The step is shortest at
+``ROT_MULTS`` = 8, where the A part is bound by the 256 writes on port B and the V
+part by the 256 writes on ``u_ram_v``.
+
+==============  ==============  ==============  ====================
+``ROT_MULTS``   Step length     Needed          Margin (measured)
+==============  ==============  ==============  ====================
+4               about 835       about 390       448
+6               about 567       about 370       196
+8               about 552       about 370       183
+==============  ==============  ==============  ====================
+
+The margin is the number of cycles between the last lookahead angle and the end
+of the step, at its smallest over all steps and cases in the unit testbench. If
+the angles are late, the next step waits for them and the results stay exact,
+but the turnaround grows.
+
 Memory schedule and turnaround
 ------------------------------
 
 ================  ===================================  ===================================
 Macro port        During a step                        While idle
 ================  ===================================  ===================================
-``u_ram_a`` A     Pivot reads, then operand reads      ``eig_rd`` reads of A
-``u_ram_a`` B     Pivot reads, then writes             Unused
+``u_ram_a`` A     Operand reads and pivot reads        ``eig_rd`` reads of A
+``u_ram_a`` B     Writes                               Unused
 ``u_ram_v`` A     Operand reads                        ``eig_rd`` reads of V
 ``u_ram_v`` B     Writes                               Unused
 ================  ===================================  ===================================
 
 During loading, the loader writes on all four ports. Every macro output goes
 straight into a register at the macro. Each entry is read before it is written
-in the same step, and the lower blocks that receive the mirrors are never read,
-so no port reads an address that the other port writes at the same edge.
+in the same step, and the lower blocks that receive the mirrors are never read.
+A pivot is read only after its write has been on the pins, and every word of A
+is written exactly once per step. No port therefore reads an address that the
+other port writes at the same edge.
 
-A step begins by reading the 24 pivot words on both ports of ``u_ram_a`` in 12
-cycles. Pair 0 reaches the angle unit first, and the rotator starts on block
-(0, 0) as soon as pair 0's rotation is ready. Operand reads run ahead of the
-rotator into two four-entry buffers, one for A and one for V. The results of the
-left products wait in a ring of four blocks for the right products, which run
-two blocks behind. The rotator issues each block's right products between its
-left ones, and it spaces the right products so that their mirror writes keep
-pace with the single write port.
+Operand reads run ahead of the rotator into two four-entry buffers, one for A
+and one for V. The results of the left products wait in a ring of three blocks
+for the right products, which run two blocks behind. Block n's last right
+product is issued before block n + 3's first left product, so three blocks are
+enough. The rotator issues each block's right products between its left ones,
+and it spaces the right products so that their mirror writes keep pace with the
+single write port.
 
 The turnaround runs from the last write of a step to the first rotator issue of
-the next step. ``jacobi_ctrl`` asserts on every step that it is at most 40
-cycles. It measures 36 cycles between steps and 37 from the loader's last write
-to the first step.
+the next step. ``jacobi_ctrl`` asserts on every step after step 0 that it is at
+most 40 cycles. With the lookahead it measures 7 cycles at every ``ROT_MULTS``.
 
 Idle-time ports
 ---------------
@@ -262,9 +343,13 @@ Verification
 
 ``tests/unit/jacobi/run.py`` generates cases from the model, lints the unit at
 every ``ROT_MULTS``, runs the testbench ``tb_jacobi.sv`` on Verilator with the
-kit's SRAM models, and repeats two checks on bad input: one wrong expected word
-must fail the comparison, and a rotator held off for 45 cycles at step 3 must
-fire the turnaround assertion in builds with and without ``--assert``. A
+kit's SRAM models, and repeats checks on bad input. One wrong expected word must
+fail the comparison. A rotator held off for 45 cycles at step 3 must fire the
+turnaround assertion in builds with and without ``--assert``. Pivot reads held
+off at step 5 for the measured margin plus 60 cycles must make the testbench
+report a step that waited for its angles, and for the margin plus 120 cycles
+they must fire the turnaround assertion. The testbench fails any run in which a
+step waits for its angles. A
 stand-in for the accumulator serves the slot reads, in two idle cycles per
 34-cycle snapshot for even cases and at random for odd ones. The odd cases
 arrive while the previous update runs, so they wait in the queue. After each
@@ -296,23 +381,67 @@ Results
 
 The figures below are from the unit testbench with the behavioral SRAM models.
 Cycles count from the first cycle of ``jac_busy`` to ``jac_done``, with the load
-served in the accumulator's idle cycles.
+served in the accumulator's idle cycles. All 8 cases are bit-exact in A, V and
+the exponent at every ``ROT_MULTS``.
 
-==============  ================  ===============  ===================  ==================
-``ROT_MULTS``   A, V, exponent    Cycles           Worst turnaround     Cells (estimate)
-==============  ================  ===============  ===================  ==================
-4               bit-exact, 8/8    65,198           36                   47,300
-6               bit-exact, 8/8    45,016           36                   49,800
-8               bit-exact, 8/8    43,974           36                   57,100
-==============  ================  ===============  ===================  ==================
+==============  ==========  ==========  ================  ==============
+``ROT_MULTS``   Cycles      Turnaround  Lookahead margin  Cells
+==============  ==========  ==========  ================  ==============
+4               63,491      7           448               23,010
+6               43,400      7           196               25,503
+8               42,270      7           183               32,402
+==============  ==========  ==========  ================  ==============
 
-The plan gives about 44,850 cycles for loading and sweeping at six multipliers
-and about 65,250 at four, before selection and projection. The cell counts come
-from Yosys with ABC mapped for 7.352 ns on the slow library, without the macros.
-The angle unit accounts for about 26,600 of them and the rotator with six
-multipliers for about 11,800.
+Before the lookahead the unit took 65,198, 45,016 and 43,974 cycles, with a
+turnaround of 36, and about 47,300, 49,800 and 57,100 cells.
+``model/jacobi.py`` gives a planning estimate of the cycles (``cycle_estimate``).
 
-No timing after placement has been run. The deepest logic is an angle unit
-stage, where two chained 22-bit micro-rotations reach 48 cells. OpenSTA on the
-unbuffered angle unit netlist at the slow corner gives a worst slack of
--4.55 ns, much of it on unbuffered nets with fanouts of 40 to 50.
+``tests/unit/jacobi/synth.py`` synthesizes the unit with Yosys and estimates its
+timing before placement. The cell counts above come from ``synth`` and
+``abc -D 7352`` on the slow library, with the hierarchy kept and without the
+macros. The flow maps with Booth multipliers, Kogge-Stone adders and its own ABC
+script, which gives more cells.
+
+=================  ==============  ==============
+Module             Cells, plain    Cells, flow
+=================  ==============  ==============
+``jacobi_ctrl``    6,800         10,670
+``angle_unit``     4,633         5,895
+``rotator``        11,845        11,895
+``bfp_loader``     1,809         2,984
+``jacobi``         413           551
+Total              25,503        31,998
+=================  ==============  ==============
+
+The table is for ``ROT_MULTS`` = 6. The rotator with its six multipliers is now
+the largest part, and the two sets of angle registers, the ring and the operand
+buffers make up most of the sequencer.
+
+Timing before placement
+-----------------------
+
+The estimate times the flow-mapped netlist with OpenSTA in OpenROAD at 7.352 ns,
+with 0.22 ns setup uncertainty and a 5% late derate, at the slow corner, after
+``repair_design`` on an unplaced floorplan. Note that ``repair_design`` leaves
+the largest fanout nets unbuffered when nothing is placed, so a second netlist
+is mapped with ABC fanout buffering (``buffer -N 10``) for the figure that the
+script checks against -0.3 ns. Neither has wires, so treat both as estimates.
+
+==============  ====================  ===========================================
+``ROT_MULTS``   Worst slack           Worst path
+==============  ====================  ===========================================
+4               +0.73, -1.80 ns       Rotator sum stage, with buffering
+6               +0.63, -1.51 ns       Angle unit z micro-rotation, with buffering
+8               +0.81, -7.43 ns       Angle unit z micro-rotation, with buffering
+==============  ====================  ===========================================
+
+The first figure is with ABC buffering and the second without. Without
+buffering, the worst paths end at the rotator's operand registers and are 10 to
+12 cells long. Their delay comes from select and enable nets with 130 to 250
+loads (the pair select of the angle registers, and at eight multipliers the
+lane enable), which the place stage buffers. At four multipliers the rotator's
+sum stage is also long, because ABC maps its 34-bit four-operand add as a chain
+of about 40 small cells. It meets the buffered estimate with 0.73 ns to spare
+and was left as it is. In the angle unit each stage holds one micro-rotation (a
+4-level shift and a 20-bit or 22-bit add), and no stage chains two of them. No
+timing after placement has been run.

@@ -243,9 +243,9 @@ projection counts three nulls, its longest case.
      - 6
      - 8
    * - load and 75 rotation steps
-     - 65,201
-     - 45,018
-     - 43,977
+     - 63,491
+     - 43,400
+     - 42,270
    * - eigenvalue selection
      - 22
      - 22
@@ -259,9 +259,9 @@ projection counts three nulls, its longest case.
      - 784
      - 529
    * - total
-     - 67,089
-     - 46,651
-     - 44,971
+     - 65,379
+     - 45,033
+     - 43,264
    * - bound
      - 104,448
      - 69,632
@@ -269,12 +269,17 @@ projection counts three nulls, its longest case.
 
 The update time that the testbench measures adds the accumulator's drain after the last
 word of the final snapshot and the crossing of the publish bit to ``bf_clk``, which are a
-few tens of cycles. About a third of the bound is spare at every multiplier count.
+few tens of cycles. At 6 and 8 multipliers about a third of the bound is spare. At 4 the
+update also fits within the 69,632 cycles of a 2,048-snapshot integration, with about 6%
+to spare.
 
 A step updates the 36 upper 2x2 blocks of A on both sides and all 16 rows of V, which
 makes 3,264 real products, or 544 cycles at 6 multipliers. The turnaround from the last
 write of one step to the first rotation of the next must stay within 40 cycles, which
-``jacobi_ctrl`` asserts on every step. The unit testbench measures 36. The update time
+``jacobi_ctrl`` asserts on every step after the first. The angle unit computes the next
+step's angles during the current step, from pivots that the current step writes first,
+so the unit testbench measures 7. The first step of an update waits about 320 cycles
+for its angles after the load, which is not a turnaround. The update time
 that the sustained workload measures, and the limit it is held to, are defined in the
 interface document.
 

@@ -226,6 +226,13 @@ def step(a, v, rnd, halve):
     return new_a, new_v, rotations
 
 
+# The angle unit takes a pair every 35 cycles, and the first step waits for all 8 after the load
+ANGLE_PAIR_CYCLES = 35
+FIRST_ANGLES = PAIRS * ANGLE_PAIR_CYCLES + 43
+TURNAROUND = 7
+DRAIN = 16
+
+
 def cycle_estimate(rot_mults, load_cycles=165):
     """Planning figure for one update; the unit testbench measures the real count."""
     cadence = {4: 3.0, 6: 2.0, 8: 1.5}[rot_mults]
@@ -233,8 +240,8 @@ def cycle_estimate(rot_mults, load_cycles=165):
     v_ops = N * PAIRS
     a_cycles = max(a_ops * cadence, 28 * 8 + 8 * 4 + 4)
     v_cycles = v_ops * max(cadence, 2.0)
-    per_step = 36 + a_cycles + v_cycles + 12
-    return int(load_cycles + STEPS * per_step)
+    per_step = TURNAROUND + a_cycles + v_cycles + DRAIN
+    return int(load_cycles + FIRST_ANGLES + STEPS * per_step)
 
 
 def jacobi_update(sums, mag_or, rot_mults=6):

@@ -291,7 +291,7 @@ module accum_lane #(
 
   // Never read and write one address at the same edge
   always_ff @(posedge clk) begin
-    assert (!(s1_read && s5_valid && s1_read_addr == s5_addr));
+    assert (!rst_n || !(s1_read && s5_valid && s1_read_addr == s5_addr));
   end
 
 endmodule

@@ -7,10 +7,9 @@ module bfp_loader (
   input  logic         start,
   input  logic [1:0]   start_chan,
   input  logic         start_bank,
-  input  logic [31:0]  start_mag_or,
+  input  logic [4:0]   start_shift,
   output logic         busy,
   output logic         done,
-  output logic [4:0]   shift,
   output logic         past_half,
   output logic         writing,
 
@@ -38,7 +37,6 @@ module bfp_loader (
 
   localparam int SLOTS = 32;
   localparam int DIAGONAL_SLOT = 30;
-  localparam int HEADROOM_BIT = 13;
   localparam logic [15:0] ONE = 16'h4000;
 
   // Entry (row, column) held by a lane at an off-diagonal slot. Entry n = 4 * slot + lane
@@ -81,38 +79,25 @@ module bfp_loader (
     return (re_top[1] ^ re_top[0]) | (im_top[1] ^ im_top[0]);
   endfunction
 
+  logic [4:0]   shift;
   logic [5:0]   next_slot;
-  logic [1:0]   in_flight;
+  logic         in_flight;
   logic         raw_full;
   logic [4:0]   raw_slot;
   logic [255:0] raw_data;
+  logic [1:0]   convert_lane;
   logic         held_full;
   logic [4:0]   held_slot;
-  logic [15:0]  held [0:7];
   logic [1:0]   write_lane;
+  logic [15:0]  lane_re;
+  logic [15:0]  lane_im;
   logic [5:0]   slots_written;
   logic [7:0]   identity_count;
 
-  // Find the block exponent
-  logic [4:0] top_bit;
-  logic [4:0] start_shift;
-
-  always_comb begin
-    top_bit = 5'd0;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      if (start_mag_or[bit_index]) begin
-        top_bit = 5'(bit_index);
-      end
-    end
-    start_shift = (top_bit > 5'(HEADROOM_BIT)) ? top_bit - 5'(HEADROOM_BIT) : 5'd0;
-  end
-
-  // Request slots, keeping at most two in flight or held
+  // Request a slot only while nothing is in flight or held, so that a response always finds the raw register free
   logic request_ok;
-  logic move_raw;
 
-  assign request_ok = busy && (next_slot < 6'(SLOTS)) && ({1'b0, in_flight} + 3'(raw_full) + 3'(held_full) < 3'd2);
-  assign move_raw = raw_full && !held_full;
+  assign request_ok = busy && (next_slot < 6'(SLOTS)) && !in_flight && !raw_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,10 +109,10 @@ module bfp_loader (
       ld_bank <= 1'b0;
       ld_slot <= 5'd0;
       next_slot <= 6'd0;
-      in_flight <= 2'd0;
+      in_flight <= 1'b0;
       raw_full <= 1'b0;
+      convert_lane <= 2'd0;
       held_full <= 1'b0;
-      write_lane <= 2'd0;
       slots_written <= 6'd0;
       identity_count <= 8'd0;
     end else begin
@@ -148,26 +133,23 @@ module bfp_loader (
         ld_req <= 1'b1;
         ld_slot <= next_slot[4:0];
         next_slot <= next_slot + 6'd1;
+        in_flight <= 1'b1;
+      end else if (ld_valid) begin
+        in_flight <= 1'b0;
       end
 
-      in_flight <= in_flight + 2'(request_ok) - 2'(ld_valid);
-
-      // Capture the response, then hand it to the write stage
+      // Capture the response, then convert one lane a cycle
       if (ld_valid) begin
         raw_full <= 1'b1;
-      end else if (move_raw) begin
-        raw_full <= 1'b0;
+        convert_lane <= 2'd0;
+      end else if (raw_full) begin
+        convert_lane <= convert_lane + 2'd1;
+        raw_full <= convert_lane != 2'd3;
       end
 
-      if (move_raw) begin
-        held_full <= 1'b1;
-        write_lane <= 2'd0;
-      end else if (held_full) begin
-        write_lane <= write_lane + 2'd1;
-        if (write_lane == 2'd3) begin
-          held_full <= 1'b0;
-          slots_written <= slots_written + 6'd1;
-        end
+      held_full <= raw_full;
+      if (held_full && write_lane == 2'd3) begin
+        slots_written <= slots_written + 6'd1;
       end
 
       if (busy && identity_count < 8'd128) begin
@@ -188,25 +170,21 @@ module bfp_loader (
       raw_slot <= ld_slot_out;
     end
 
-    if (move_raw) begin
+    if (raw_full) begin
       held_slot <= raw_slot;
-      for (int word = 0; word < 8; word++) begin
-        held[word] <= mantissa(raw_data[32 * word +: 32], shift);
-      end
+      write_lane <= convert_lane;
+      lane_re <= mantissa(raw_data[64 * convert_lane +: 32], shift);
+      lane_im <= mantissa(raw_data[64 * convert_lane + 32 +: 32], shift);
     end
   end
 
   // Write one lane's entry and its mirror, or two diagonal entries, per cycle
   logic [7:0]  entry;
   logic [3:0]  diagonal;
-  logic [15:0] lane_re;
-  logic [15:0] lane_im;
   logic        diagonal_slot;
 
   assign entry = slot_entry(held_slot, write_lane);
   assign diagonal = {held_slot[0], write_lane, 1'b0};
-  assign lane_re = held[{write_lane, 1'b0}];
-  assign lane_im = held[{write_lane, 1'b1}];
   assign diagonal_slot = held_slot >= 5'(DIAGONAL_SLOT);
 
   logic [31:0] next_din_a;
@@ -261,10 +239,10 @@ module bfp_loader (
 
   assign writing = a_wen_a | a_wen_b | v_wen_a | v_wen_b;
 
-  // A response can only land while the raw register is free or being emptied
+  // A response can only land while the raw register is free
   always_ff @(posedge clk) begin
     if (ld_valid) begin
-      a_response: assert (!raw_full || move_raw);
+      a_response: assert (!rst_n || (!raw_full && in_flight));
     end
   end
 

@@ -194,7 +194,7 @@ module cov_accum (
 
   // Two buffers bound the queue
   always_ff @(posedge clk) begin
-    assert (!(accept && !seq_load && queue_count == 2'd2));
+    assert (!rst_n || !(accept && !seq_load && queue_count == 2'd2));
   end
 
   // Buffer release and dropped vectors
@@ -268,7 +268,7 @@ module cov_accum (
 
   // The loader keeps at most two requests outstanding
   always_ff @(posedge clk) begin
-    assert (!(ld_req && ld_count == 2'd2 && !ld_issue));
+    assert (!rst_n || !(ld_req && ld_count == 2'd2 && !ld_issue));
   end
 
   // Loader read data follows the lanes' read pipeline by three cycles
@@ -533,7 +533,7 @@ module cov_accum (
   // An event is served before its channel ends again
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
-      assert (!((ends[c] || cuts[c]) && event_pending[c]));
+      assert (!rst_n || !((ends[c] || cuts[c]) && event_pending[c]));
     end
   end
 

@@ -73,10 +73,9 @@ module jacobi #(
   logic        load_start;
   logic [1:0]  load_chan;
   logic        load_bank;
-  logic [31:0] load_mag_or;
+  logic [4:0]  load_shift;
   logic        load_busy;
   logic        load_done;
-  logic [4:0]  load_shift;
   logic        load_past_half;
   logic        load_writing;
   logic        ld_a_wen_a;
@@ -98,10 +97,9 @@ module jacobi #(
     .start        (load_start),
     .start_chan   (load_chan),
     .start_bank   (load_bank),
-    .start_mag_or (load_mag_or),
+    .start_shift  (load_shift),
     .busy         (load_busy),
     .done         (load_done),
-    .shift        (load_shift),
     .past_half    (load_past_half),
     .writing      (load_writing),
     .ld_req       (ld_req),
@@ -125,11 +123,31 @@ module jacobi #(
     .v_din_b      (ld_v_din_b)
   );
 
+  // Macro port signals
+  logic        ram_a_men_a;
+  logic        ram_a_wen_a;
+  logic        ram_a_ren_a;
+  logic [7:0]  ram_a_addr_a;
+  logic [31:0] ram_a_din_a;
+  logic        ram_a_men_b;
+  logic        ram_a_wen_b;
+  logic        ram_a_ren_b;
+  logic [7:0]  ram_a_addr_b;
+  logic [31:0] ram_a_din_b;
+  logic        ram_v_men_a;
+  logic        ram_v_wen_a;
+  logic        ram_v_ren_a;
+  logic [7:0]  ram_v_addr_a;
+  logic [31:0] ram_v_din_a;
+  logic        ram_v_men_b;
+  logic        ram_v_wen_b;
+  logic [7:0]  ram_v_addr_b;
+  logic [31:0] ram_v_din_b;
+
   // Sequencer
   logic                 loading;
   logic                 a_ren;
   logic [7:0]           a_addr;
-  logic                 b_ren;
   logic                 b_wen;
   logic [7:0]           b_addr;
   logic [31:0]          b_din;
@@ -139,15 +157,16 @@ module jacobi #(
   logic [7:0]           v_waddr;
   logic [31:0]          v_din;
   logic [31:0]          a_dout;
-  logic [31:0]          b_dout;
   logic [31:0]          v_dout;
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]          a_dout_b;
   logic [31:0]          v_dout_b;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]          a_dout_q;
-  logic [31:0]          b_dout_q;
   logic [31:0]          v_dout_q;
   logic                 ang_valid;
+  logic                 ang_ready;
+  logic                 ang_busy;
   logic [2:0]           ang_pair;
   logic [15:0]          ang_a;
   logic [15:0]          ang_d;
@@ -165,6 +184,7 @@ module jacobi #(
   logic [15:0]          op_c;
   logic [15:0]          op_t_re;
   logic [15:0]          op_t_im;
+  logic                 op_conj;
   logic                 op_halve;
   logic [TAG_WIDTH-1:0] op_tag;
   logic                 res_valid;
@@ -191,19 +211,16 @@ module jacobi #(
     .load_start     (load_start),
     .load_chan      (load_chan),
     .load_bank      (load_bank),
-    .load_mag_or    (load_mag_or),
-    .load_done      (load_done),
     .load_shift     (load_shift),
+    .load_done      (load_done),
     .load_past_half (load_past_half),
     .load_writing   (load_writing),
     .a_ren          (a_ren),
     .a_addr         (a_addr),
-    .b_ren          (b_ren),
     .b_wen          (b_wen),
     .b_addr         (b_addr),
     .b_din          (b_din),
     .a_rdata        (a_dout_q),
-    .b_rdata        (b_dout_q),
     .v_ren          (v_ren),
     .v_raddr        (v_raddr),
     .v_wen          (v_wen),
@@ -211,11 +228,13 @@ module jacobi #(
     .v_din          (v_din),
     .v_rdata        (v_dout_q),
     .ang_valid      (ang_valid),
+    .ang_ready      (ang_ready),
     .ang_pair       (ang_pair),
     .ang_a          (ang_a),
     .ang_d          (ang_d),
     .ang_b_re       (ang_b_re),
     .ang_b_im       (ang_b_im),
+    .ang_busy       (ang_busy),
     .ang_out_valid  (ang_out_valid),
     .ang_out_pair   (ang_out_pair),
     .ang_c          (ang_c),
@@ -228,6 +247,7 @@ module jacobi #(
     .op_c           (op_c),
     .op_t_re        (op_t_re),
     .op_t_im        (op_t_im),
+    .op_conj        (op_conj),
     .op_halve       (op_halve),
     .op_tag         (op_tag),
     .res_valid      (res_valid),
@@ -240,11 +260,13 @@ module jacobi #(
     .clk       (gclk),
     .rst_n     (rst_n),
     .in_valid  (ang_valid),
+    .in_ready  (ang_ready),
     .in_pair   (ang_pair),
     .in_a      (ang_a),
     .in_d      (ang_d),
     .in_b_re   (ang_b_re),
     .in_b_im   (ang_b_im),
+    .busy      (ang_busy),
     .out_valid (ang_out_valid),
     .out_pair  (ang_out_pair),
     .out_c     (ang_c),
@@ -266,6 +288,7 @@ module jacobi #(
     .op_c      (op_c),
     .op_t_re   (op_t_re),
     .op_t_im   (op_t_im),
+    .op_conj   (op_conj),
     .op_halve  (op_halve),
     .op_tag    (op_tag),
     .res_valid (res_valid),
@@ -277,27 +300,7 @@ module jacobi #(
     .mul_prod  (mul_prod)
   );
 
-  // Macro port selection: loader, sequencer, or the idle-time read port
-  logic        ram_a_men_a;
-  logic        ram_a_wen_a;
-  logic        ram_a_ren_a;
-  logic [7:0]  ram_a_addr_a;
-  logic [31:0] ram_a_din_a;
-  logic        ram_a_men_b;
-  logic        ram_a_wen_b;
-  logic        ram_a_ren_b;
-  logic [7:0]  ram_a_addr_b;
-  logic [31:0] ram_a_din_b;
-  logic        ram_v_men_a;
-  logic        ram_v_wen_a;
-  logic        ram_v_ren_a;
-  logic [7:0]  ram_v_addr_a;
-  logic [31:0] ram_v_din_a;
-  logic        ram_v_men_b;
-  logic        ram_v_wen_b;
-  logic [7:0]  ram_v_addr_b;
-  logic [31:0] ram_v_din_b;
-
+  // Port selection: loader, sequencer, or the idle-time read port
   always_comb begin
     if (loading) begin
       ram_a_wen_a = ld_a_wen_a;
@@ -321,7 +324,7 @@ module jacobi #(
       ram_a_addr_a = a_addr;
       ram_a_din_a = 32'd0;
       ram_a_wen_b = b_wen;
-      ram_a_ren_b = b_ren;
+      ram_a_ren_b = 1'b0;
       ram_a_addr_b = b_addr;
       ram_a_din_b = b_din;
       ram_v_wen_a = 1'b0;
@@ -368,7 +371,7 @@ module jacobi #(
     .b_ren  (ram_a_ren_b),
     .b_addr (ram_a_addr_b),
     .b_din  (ram_a_din_b),
-    .b_dout (b_dout)
+    .b_dout (a_dout_b)
   );
 
   sram_2p_256x32 u_ram_v (
@@ -391,7 +394,6 @@ module jacobi #(
   // Macro outputs go straight into flops
   always_ff @(posedge gclk) begin
     a_dout_q <= a_dout;
-    b_dout_q <= b_dout;
     v_dout_q <= v_dout;
   end
 
@@ -408,7 +410,7 @@ module jacobi #(
 
   // Loader and sequencer never drive the macros together
   always_ff @(posedge gclk) begin
-    a_loader_ports: assert (!(load_busy && !loading));
+    a_loader_ports: assert (!rst_n || !(load_busy && !loading));
   end
 
 endmodule

@@ -15,6 +15,7 @@ module rotator #(
   input  logic [15:0]               op_c,
   input  logic [15:0]               op_t_re,
   input  logic [15:0]               op_t_im,
+  input  logic                      op_conj,
   input  logic                      op_halve,
   input  logic [TAG_WIDTH-1:0]      op_tag,
 
@@ -38,6 +39,10 @@ module rotator #(
   always_ff @(posedge clk) begin
     a_size: assert (ROT_MULTS == 4 || ROT_MULTS == 6 || ROT_MULTS == 8);
   end
+
+  function automatic logic [15:0] negate(input logic [15:0] value);
+    return (value == 16'h8000) ? 16'h7fff : -value;
+  endfunction
 
   typedef logic signed [15:0] half_t;
   typedef logic signed [31:0] product_t;
@@ -65,6 +70,7 @@ module rotator #(
   logic [15:0]          lane_c [0:LANES-1];
   logic [15:0]          lane_t_re [0:LANES-1];
   logic [15:0]          lane_t_im [0:LANES-1];
+  logic                 lane_conj [0:LANES-1];
   logic                 lane_halve [0:LANES-1];
   logic [TAG_WIDTH-1:0] lane_tag [0:LANES-1];
 
@@ -98,6 +104,7 @@ module rotator #(
         lane_c[lane] <= op_c;
         lane_t_re[lane] <= op_t_re;
         lane_t_im[lane] <= op_t_im;
+        lane_conj[lane] <= op_conj;
         lane_halve[lane] <= op_halve;
         lane_tag[lane] <= op_tag;
       end
@@ -126,7 +133,7 @@ module rotator #(
     assign y_im = lane_y[lane][15:0];
     assign c = lane_c[lane];
     assign t_re = lane_t_re[lane];
-    assign t_im = lane_t_im[lane];
+    assign t_im = lane_conj[lane] ? negate(lane_t_im[lane]) : lane_t_im[lane];
     assign phase = lane_phase[lane];
 
     if (PER_LANE == 6) begin : g_six

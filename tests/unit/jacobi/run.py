@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit_jacobi"))
     parser.add_argument("--mults", default="4,6,8")
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
 
     case_dir = os.path.join(args.build, "cases")
     failures = []
@@ -85,6 +86,7 @@ def main():
         cases = len(handle.read().split())
 
     figures = {}
+    margins = {}
     for rot_mults in (int(value) for value in args.mults.split(",")):
         print(f"lint at ROT_MULTS={rot_mults}", flush=True)
         if not lint(rot_mults):
@@ -100,6 +102,9 @@ def main():
         match = re.search(r"FIGURE jacobi_cycles ROT_MULTS=\d+ worst (\d+)", output)
         if match:
             figures[rot_mults] = int(match.group(1))
+        match = re.search(r"FIGURE lookahead_margin ROT_MULTS=\d+ worst (-?\d+)", output)
+        if match:
+            margins[rot_mults] = int(match.group(1))
 
     # The comparison must catch a wrong model word
     print("negative check: one wrong word in the expected A", flush=True)
@@ -133,11 +138,27 @@ def main():
         if passed or not fired:
             failures.append(f"turnaround assertion did not fire ({label})")
 
+    # Late angles must be reported, and past the bound they must fire the turnaround assertion.
+    # A hold of the margin plus about 50 cycles just uses up the lookahead at step 5.
+    reference = os.path.join(args.build, "m6")
+    margin = margins.get(6)
+    for extra, expected in ((60, "ERROR a step waited for its angles"),
+                            (120, "Assertion failed in tb_jacobi.u_dut.u_ctrl.a_turnaround")):
+        if margin is None or not os.path.isdir(reference):
+            failures.append("late angle check: no ROT_MULTS=6 build or margin")
+            break
+        hold = margin + extra
+        print(f"negative check: pivot reads held off for {hold} cycles at step 5", flush=True)
+        passed, output = simulate(reference, 1, case_dir, (f"+hold_angles={hold}",))
+        if passed or expected not in output:
+            failures.append(f"pivot reads held off for {hold} cycles were not reported")
+
     print("worst cycles of one update in the testbench:")
     plan = {4: "about 67,200 with projection, bound 104,448", 6: "about 46,200 with projection, bound 69,632",
             8: "no plan figure"}
     for rot_mults, cycles in sorted(figures.items()):
-        print(f"  ROT_MULTS={rot_mults}: {cycles} cycles ({plan[rot_mults]})")
+        print(f"  ROT_MULTS={rot_mults}: {cycles} cycles ({plan[rot_mults]}), "
+              f"lookahead margin {margins.get(rot_mults)} cycles")
 
     if failures:
         print("FAIL: " + "; ".join(failures))

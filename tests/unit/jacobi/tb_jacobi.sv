@@ -127,21 +127,36 @@ module tb_jacobi;
     end
   end
 
-  // Turnaround and load figures seen inside the unit
-  int max_turn = 0;
-  int first_turn = 0;
-  int load_cycles = 0;
+  // Turnaround, load and lookahead figures seen inside the unit
+  int     max_turn = 0;
+  int     angle_wait = 0;
+  int     load_cycles = 0;
+  int     margin = 0;
+  int     worst_margin = 1 << 30;
+  longint ahead_ready_cycle = 0;
 
   always @(posedge clk) begin
-    if (u_dut.u_ctrl.issue && u_dut.u_ctrl.first_issue) begin
-      if (u_dut.u_ctrl.step == 7'd0) begin
-        first_turn = int'(u_dut.u_ctrl.turn_count);
-      end else if (int'(u_dut.u_ctrl.turn_count) > max_turn) begin
+    if (u_dut.u_ctrl.issue && u_dut.u_ctrl.first_issue && u_dut.u_ctrl.step != 7'd0) begin
+      if (int'(u_dut.u_ctrl.turn_count) > max_turn) begin
         max_turn = int'(u_dut.u_ctrl.turn_count);
       end
     end
     if (u_dut.u_ctrl.state == u_dut.u_ctrl.LOAD) begin
       load_cycles++;
+    end
+    if (u_dut.u_ctrl.state == u_dut.u_ctrl.ANGLE && u_dut.u_ctrl.step == 7'd0) begin
+      angle_wait++;
+    end
+
+    // Count cycles from the last ahead angle to the end of the step, negative when the step waits
+    if (u_dut.u_ctrl.ang_out_valid && u_dut.u_ctrl.ahead_count == 4'd7) begin
+      ahead_ready_cycle = cycle;
+    end
+    if (u_dut.u_ctrl.step_end && u_dut.u_ctrl.step != 7'd74) begin
+      margin = u_dut.u_ctrl.angles_done ? int'(cycle - ahead_ready_cycle) : -1;
+      if (margin < worst_margin) begin
+        worst_margin = margin;
+      end
     end
   end
 
@@ -153,6 +168,18 @@ module tb_jacobi;
       force u_dut.u_ctrl.op_valid = 1'b0;
       repeat (45) @(posedge clk);
       release u_dut.u_ctrl.op_valid;
+    end
+  end
+
+  // Hold the angle unit's input off during one step, so that the next step must wait for its angles
+  initial begin
+    int hold;
+    if ($value$plusargs("hold_angles=%d", hold)) begin
+      wait (u_dut.u_ctrl.step == 7'd5 && u_dut.u_ctrl.state == u_dut.u_ctrl.RUN);
+      $display("holding the pivot reads off for %0d cycles at step 5", hold);
+      force u_dut.u_ctrl.pivot_go = 1'b0;
+      repeat (hold) @(posedge clk);
+      release u_dut.u_ctrl.pivot_go;
     end
   end
 
@@ -278,6 +305,7 @@ module tb_jacobi;
       expect_bank = 1'(number % 2);
       load_cycles = 0;
       max_turn = 0;
+      angle_wait = 0;
 
       waited = 0;
       while (jac_busy !== 1'b1) begin
@@ -320,8 +348,8 @@ module tb_jacobi;
       check_matrix(number, 1'b0);
       check_matrix(number, 1'b1);
       check_multipliers(12);
-      $display("case %0d done: %0d cycles (load %0d), turnaround %0d after the load and at most %0d between steps, exp %0d, errors so far %0d",
-               number, update_cycles[number], load_cycles, first_turn, max_turn, jac_exp, errors);
+      $display("case %0d done: %0d cycles (load %0d, angle wait %0d), turnaround at most %0d, exp %0d, errors so far %0d",
+               number, update_cycles[number], load_cycles, angle_wait, max_turn, jac_exp, errors);
 
       if (number + 1 < cases && number % 2 == 1) begin
         pulse_bank_done(number + 1);
@@ -335,6 +363,11 @@ module tb_jacobi;
       if (update_cycles[number] > worst) worst = update_cycles[number];
     end
     $display("FIGURE jacobi_cycles ROT_MULTS=%0d worst %0d", ROT_MULTS, worst);
+    $display("FIGURE lookahead_margin ROT_MULTS=%0d worst %0d", ROT_MULTS, worst_margin);
+    if (worst_margin < 0) begin
+      $display("ERROR a step waited for its angles");
+      errors++;
+    end
     if (errors == 0) begin
       $display("PASS tb_jacobi ROT_MULTS=%0d", ROT_MULTS);
     end else begin
