@@ -1,0 +1,97 @@
+# RFI weight engine build
+
+ROT_MULTS ?= 6
+THREADS ?= 8
+FLOW_BUILD ?= build/flow
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+export FLOW_BUILD ROT_MULTS RTL_FILES THREADS
+export TMPDIR := /tmp
+
+STAMPS := $(FLOW_BUILD)/stamps
+COMMON := flow/settings.tcl flow/load.tcl flow/stamp.py
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
+
+.PHONY: flow synth scan floorplan pdn place ci-flow check-constraints check-floorplan flow-faults flow-clean FORCE
+
+flow: place
+
+# Run one stage, log it and record its time
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	if $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/reports/$(1).time; \
+	  echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 25 $(FLOW_BUILD)/logs/$(1).log; \
+	  echo "flow: $(1) FAILED, see $(FLOW_BUILD)/logs/$(1).log"; \
+	  exit 1; \
+	fi
+endef
+
+# Stage stamps
+$(STAMPS)/synth: FORCE
+	@python3 flow/stamp.py $@ $(RTL_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl ROT_MULTS=$(ROT_MULTS)
+
+$(STAMPS)/scan: FORCE
+	@python3 flow/stamp.py $@ flow/scan.tcl $(COMMON)
+
+$(STAMPS)/floorplan: FORCE
+	@python3 flow/stamp.py $@ flow/floorplan.py flow/check_macros.py $(COMMON)
+
+$(STAMPS)/pdn: FORCE
+	@python3 flow/stamp.py $@ flow/pdn.tcl flow/check_supply.tcl $(COMMON)
+
+$(STAMPS)/place: FORCE
+	@python3 flow/stamp.py $@ flow/place.tcl flow/sdc_guard.tcl flow/stitch.tcl flow/check_supply.tcl flow/picture.py $(SDC) $(COMMON)
+
+# Stages
+$(FLOW_BUILD)/synth.v: $(STAMPS)/synth
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/synth.v $(STAMPS)/scan
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/scan.odb $(STAMPS)/floorplan
+	$(call run_stage,floorplan,$(OPENROAD_PYTHON) flow/floorplan.py)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(STAMPS)/pdn
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(STAMPS)/place
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	$(call run_stage,picture,klayout -zz -r flow/picture.py)
+
+synth: $(FLOW_BUILD)/synth.v
+scan: $(FLOW_BUILD)/scan.odb
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb
+
+# Checks
+check-constraints: $(FLOW_BUILD)/place.odb
+	@for mode in func shift; do \
+	  CHECK_DB=$(FLOW_BUILD)/place.odb CHECK_SDC=constraints/$$mode.sdc $(OPENROAD) flow/check_constraints.tcl \
+	    > $(FLOW_BUILD)/logs/constraints_$$mode.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/constraints_$$mode.log; exit 1; }; \
+	  grep "^constraints:" $(FLOW_BUILD)/logs/constraints_$$mode.log; \
+	done
+
+check-floorplan: $(FLOW_BUILD)/place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/place.odb
+
+ci-flow: place check-constraints check-floorplan flow-faults
+	@cat $(FLOW_BUILD)/reports/*.time | awk '{ total += $$2; print "flow: " $$1 " " $$2 " s" } END { print "flow: total " total " s" }'
+
+flow-faults: $(FLOW_BUILD)/place.odb
+	bash flow/faults.sh
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,69 @@
+# Flow settings
+
+# Kit
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_cells {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach cell $macro_cells {
+  lappend slow_libs $kit_ref/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+}
+set site CoreSite
+
+# Synthesis
+set top rfi_engine
+set kept_modules {
+  ingress cov_accum accum_lane jacobi bfp_loader jacobi_ctrl angle_unit
+  rotator projector weight_proj bf_port egress
+  sram_2p_256x32 sram_1p_256x64 sram_1p_256x32 clock_gate sync_2ff reset_sync
+}
+set abc_delay_ps 7352
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Keep the clock gates out of synthesis, so that the only gates are the RTL's own wrappers
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Scan
+set scan_chains 8
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.5
+set core_margin 10.0
+
+# Allow 20% growth of cell area, because the scan netlist is sized before the clock tree, repair and hold buffers exist
+set cell_growth 0.20
+
+set macro_halo 6.0
+set west_strip 120.0
+set lane_channel 100.0
+set jacobi_channel 400.0
+set bf_channel 120.0
+set wproj_channel 160.0
+set east_gap 20.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width 0.44
+set tm1_strap_width 4.0
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 30.0
+set macro_strap_width 2.0
+set macro_strap_pitch 30.0
+set macro_strap_offset 8.0
+
+# Placement
+set place_density 0.60
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5

@@ -1,0 +1,63 @@
+# Synthesis
+yosys -import
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+# Read kit cells as black boxes
+foreach lib $slow_libs {
+  read_liberty -lib $lib
+}
+
+# Read the RTL
+puts "synth: reading [llength $::env(RTL_FILES)] files, ROT_MULTS=$::env(ROT_MULTS)"
+read_slang --keep-hierarchy --top $top -G ROT_MULTS=$::env(ROT_MULTS) {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Drop the RTL's assertions, which the bench checks
+chformal -remove
+delete {t:$print}
+
+# Keep the units and wrappers as modules, so that every cell name carries its instance path
+foreach module $kept_modules {
+  setattr -mod -set keep_hierarchy 1 "${module}\$*"
+}
+
+# Map to generic gates
+synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
+opt_clean -purge
+
+# Name every flop after the register it holds
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
+# Map flops and logic at the slow corner
+set slow_cells [lindex $slow_libs 0]
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $slow_cells {*}$dont_use_args
+opt
+set constraints $build/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 0.010"
+close $handle
+abc -script flow/abc.script -liberty $slow_cells {*}$dont_use_args -constr $constraints -D $abc_delay_ps
+setundef -zero
+splitnets
+opt_clean -purge
+
+# Give every constant its own tie cell and every port its own net
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf sg13g2_buf_1 A X
+
+# Report and write
+tee -o $reports/synth_check.txt check -mapped
+set stat_libs {}
+foreach lib $slow_libs {
+  lappend stat_libs -liberty $lib
+}
+tee -o $reports/synth_stat.txt stat -top $top {*}$stat_libs
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
