@@ -95,3 +95,26 @@ flow-faults: $(FLOW_BUILD)/place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Verification
+.PHONY: ci bench bench-long xcheck model-test unit
+
+ci:
+	bash scripts/ci.sh
+
+bench:
+	bash scripts/run_bench.sh
+
+bench-long:
+	bash scripts/run_bench.sh "+test=longest"
+
+xcheck:
+	bash scripts/xcheck.sh
+
+model-test:
+	python3 -m pytest -q tests/model
+
+unit:
+	bash tests/unit/stream/run.sh
+	python3 tests/unit/projection/run_unit.py
+	python3 tests/unit/jacobi/run.py --build build/unit_jacobi

@@ -10,7 +10,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-CLOCK_GATE_MODEL = os.environ.get("SLGCP_MODEL", "/work/simlib/sg13g2_slgcp_1.v")
+CLOCK_GATE_MODEL = os.environ.get("SLGCP_MODEL", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "tb", "sg13g2_slgcp_1.v"))
 
 RTL = [os.path.join(ROOT, "rtl", name) for name in (
     "jacobi.sv", "jacobi_ctrl.sv", "angle_unit.sv", "rotator.sv", "bfp_loader.sv",

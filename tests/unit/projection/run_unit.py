@@ -15,7 +15,7 @@ import projection  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "unit_proj")
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-GATE_MODEL = "/work/simlib/sg13g2_slgcp_1.v"
+GATE_MODEL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "tb", "sg13g2_slgcp_1.v")
 
 PLAN = {"model": 24, "drop": 3, "sweep": 80, "overlap": 3, "skip": 1, "reset": 1}
 

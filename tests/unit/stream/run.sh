@@ -18,7 +18,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   tests/unit/stream/stream_tb.sv \
   rtl/ingress.sv rtl/cov_accum.sv rtl/accum_lane.sv rtl/egress.sv \
   rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_2p_256x32.sv \
-  /work/simlib/sg13g2_slgcp_1.v \
+  tb/sg13g2_slgcp_1.v \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "run: FAIL (build)"; exit 1; }
 
