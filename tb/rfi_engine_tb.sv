@@ -11,6 +11,9 @@ module rfi_engine_tb;
   localparam int VERSIONS = 512;
   localparam int INTEGS = 512;
 
+  // Budget 45,033 engine cycles at ROT_MULTS = 6, plus 74 step turnarounds grown from 7 to 40 cycles and the drain
+  localparam int SCHEDULE = 48000;
+
   localparam int OP_LENGTH = 1;
   localparam int OP_THRESHOLD = 2;
   localparam int OP_NULLS = 3;
@@ -274,6 +277,10 @@ module rfi_engine_tb;
   bit          drop_next [4];
   bit          overlap_next [4];
   int          skip_frames [4][$];
+  int          stretch_frames [4][$];
+  int          burst_frames [4][$];
+  int          drops_due [4];
+  bit          quiet;
 
   // Keep every weight written to the overlap beam, for the old-or-new check
   int          history_chan;
@@ -430,6 +437,9 @@ module rfi_engine_tb;
   bit     driven_last_counted;
   int     extra_vectors [4];
   int     truncate_next [4];
+  bit     vec_stretch;
+  int     burst_chan;
+  int     burst_left;
 
   // Find the frame of an edge
   function automatic longint frame_of(input longint edge_index);
@@ -540,7 +550,7 @@ module rfi_engine_tb;
     integs[id].start = frame;
     integs[id].sent = 0;
     integs[id].drops = 0;
-    integs[id].perturbed = 1'b0;
+    integs[id].perturbed = quiet;
     integs[id].last_time = $realtime;
     integs[id].version = -1;
     integ_now[chan] = id;
@@ -809,6 +819,7 @@ module rfi_engine_tb;
     vec_len = words;
     vec_counted = (id >= 0);
     vec_turn = 1'b0;
+    vec_stretch = 1'b0;
     for (int e = 0; e < 16; e++)
       vec_words[e] = (id >= 0) ? sample_of(chan, integs[id].k % 2, snap, e) : (random32() & 16'hFFFF);
     if (words < 16) begin
@@ -839,7 +850,7 @@ module rfi_engine_tb;
     offset = pos % SLOT;
     if (pos == 0)
       frame_boundary(frame);
-    if (offset == 0 && source[slot] != SRC_NONE) begin
+    if (offset == 0 && source[slot] != SRC_NONE && !quiet) begin
       skip = 1'b0;
       while (skip_frames[slot].size() > 0 && skip_frames[slot][0] < frame)
         void'(skip_frames[slot].pop_front());
@@ -856,8 +867,37 @@ module rfi_engine_tb;
         end else begin
           begin_vector(slot, frame, 16);
         end
+
+        // Hold the last word of a stretched vector to the last cycle of its slot
+        while (stretch_frames[slot].size() > 0 && stretch_frames[slot][0] < frame)
+          void'(stretch_frames[slot].pop_front());
+        if (stretch_frames[slot].size() > 0 && stretch_frames[slot][0] == frame) begin
+          void'(stretch_frames[slot].pop_front());
+          vec_stretch = 1'b1;
+          note($sformatf("ch%0d vector of frame %0d held to end in the last cycle of its slot", slot, frame));
+        end
+
+        // Follow with two more vectors back to back
+        while (burst_frames[slot].size() > 0 && burst_frames[slot][0] < frame)
+          void'(burst_frames[slot].pop_front());
+        if (burst_frames[slot].size() > 0 && burst_frames[slot][0] == frame) begin
+          void'(burst_frames[slot].pop_front());
+          burst_chan = slot;
+          burst_left = 2;
+          if (integ_now[slot] >= 0)
+            integs[integ_now[slot]].perturbed = 1'b1;
+        end
       end
     end
+
+    // The third vector of a burst finds both buffers claimed, so it must be dropped
+    if (!vec_on && burst_left > 0) begin
+      begin_vector(burst_chan, frame, 16);
+      burst_left--;
+      if (burst_left == 0)
+        drops_due[burst_chan]++;
+    end
+
     if (offset == 17 && !vec_on && extra_vectors[slot] > 0 && source[slot] != SRC_NONE) begin
       extra_vectors[slot]--;
       begin_vector(slot, frame, 16);
@@ -866,7 +906,8 @@ module rfi_engine_tb;
     end
     if (urgent_queue.size() > 0) begin
       w = urgent_queue.pop_front();
-    end else if (vec_on && !(interleave && vec_turn && word_queue.size() > 0 && word_queue[0].kind && vec_len == 16)) begin
+    end else if (vec_on && !(vec_stretch && vec_elem == 15 && offset < SLOT - 1) &&
+                 !(interleave && vec_turn && word_queue.size() > 0 && word_queue[0].kind && vec_len == 16)) begin
       w.valid = 1'b1;
       w.kind = 1'b0;
       w.chan = vec_chan[1:0];
@@ -1016,6 +1057,8 @@ module rfi_engine_tb;
     end else if (code == 2) begin
       chan = arg & 3;
       drop_vectors_count++;
+      if (drops_due[chan] > 0)
+        drops_due[chan]--;
       if (trunc_pending[chan] > 0) begin
         trunc_pending[chan]--;
       end else if (integ_now[chan] >= 0) begin
@@ -1242,6 +1285,8 @@ module rfi_engine_tb;
     note($sformatf("ch%0d update of integration %0d applied after %0d cycles, %s", chan, integs[id].k, cycles, ver_label[v]));
     if (cycles > BOUND)
       fail($sformatf("ch%0d update took %0d cycles, bound %0d", chan, cycles, BOUND));
+    else if (cycles > SCHEDULE)
+      fail($sformatf("ch%0d update took %0d cycles, the engine schedule allows %0d", chan, cycles, SCHEDULE));
     if (cycles > update_cycles_max)
       update_cycles_max = cycles;
     update_cycles_count++;
@@ -1875,6 +1920,9 @@ module rfi_engine_tb;
       pass_whole[c] = 1'b0;
       pass_next[c] = 0;
       skip_frames[c].delete();
+      stretch_frames[c].delete();
+      burst_frames[c].delete();
+      drops_due[c] = 0;
     end
     for (int slot = 0; slot < 16; slot++)
       hist_en[slot] = 1'b0;
@@ -1891,6 +1939,10 @@ module rfi_engine_tb;
     align_on = 1'b0;
     align_chan = 0;
     vec_turn = 1'b0;
+    vec_stretch = 1'b0;
+    burst_left = 0;
+    burst_chan = 0;
+    quiet = 1'b0;
     reads_checked = 0;
     junk_queue.delete();
     ver_count = 0;

@@ -11,11 +11,6 @@
       @(core_tick);
   endtask
 
-  task automatic wait_position(input int position);
-    while (!core_up || clk_count + 2 < accept_edge || int'((clk_count + 2 - accept_edge) % FRAME) != position)
-      @(core_tick);
-  endtask
-
   task automatic measure_delays_of(input int chan);
     wait_arrival(chan, arrival_count[chan] + 1);
     update_delay[chan] = arrival_time[last_arrived[chan]] - integs[ver_integ[last_arrived[chan]]].last_time;
@@ -95,6 +90,9 @@
     start_case_run(1'b0, 16, 8);
     if (!case_loaded)
       return;
+
+    // End a channel 3 vector in the last cycle before its first start, where it must be discarded
+    stretch_frames[3].push_back(1535);
     send_case_config();
     wait_queue_empty();
     note("configuration sent, interleaved word by word with sample vectors");
@@ -352,6 +350,9 @@
   task automatic run_stream();
     logic [31:0] values [16];
     int requests;
+    int burst;
+    if (!$value$plusargs("burst=%d", burst))
+      burst = 34000;
     watchdog_ns = 2900.0 * FRAME * clk_period;
     start_case_run(1'b0, 16, 8);
     if (!case_loaded)
@@ -403,8 +404,17 @@
     skip_frames[0].push_back(601);
     skip_frames[0].push_back(602);
     skip_frames[0].push_back(1500);
+    burst_frames[0].push_back(1000);
     wait_frame(800);
     truncate_next[0] = 2;
+
+    // Check that the third of three back-to-back vectors was dropped
+    wait_frame(1001);
+    checks++;
+    if (drops_due[0] > 0)
+      fail("ch0 vector sent while both buffers were claimed was not dropped");
+    else
+      note("channel 0: three vectors back to back in frame 1000, the third dropped");
     wait_frame(1200);
     extra_vectors[0] = 6;
     wait_frame(1300);
@@ -413,16 +423,21 @@
     note($sformatf("channel 0: 4 vectors lost, 2 cut short, 6 sent out of the ingress rules, %0d drop reports",
                    drop_vectors_count));
 
-    // Overflow the egress in the slot that silent channel 1 leaves free
-    wait_frame(1700);
-    wait_position(16);
+    // Overflow the egress with every channel quiet
+    // Send 34,000 reads, one a cycle, because only half of them fit and bit 14 of EGRESS_OVERFLOWS needs 16,384 losses
+    wait_frame(1310);
+    quiet = 1'b1;
+    for (int c = 0; c < 4; c++)
+      if (integ_now[c] >= 0)
+        integs[integ_now[c]].perturbed = 1'b1;
     read_lossy = 1'b1;
     lost_state = 1;
     requests = 0;
-    for (int index = 0; index < 50; index++) begin
+    for (int index = 0; index < burst; index++) begin
       push_word(1, 0, 1, {4'(OP_READ), 4'h0, 8'(index % 32)});
       requests++;
     end
+    note($sformatf("egress burst of %0d reads started, vectors held back", requests));
     wait_queue_empty();
     wait_cycles(200);
     while (read_queue.size() > 0) begin
@@ -430,11 +445,12 @@
       lost_count++;
     end
     read_lossy = 1'b0;
+    quiet = 1'b0;
     lost_state = (lost_count > 0) ? 2 : 0;
     checks++;
-    note($sformatf("egress burst: %0d reads in 50 cycles, %0d responses lost", requests, lost_count));
-    if (lost_count == 0)
-      fail("a 50-read burst into a 16-word egress FIFO lost nothing");
+    note($sformatf("egress burst: %0d reads one a cycle, %0d responses lost", requests, lost_count));
+    if (lost_count < 16384)
+      fail($sformatf("egress burst lost only %0d responses, too few to set bit 14 of EGRESS_OVERFLOWS", lost_count));
     send_read(8'h05);
     wait_reads_answered();
 
