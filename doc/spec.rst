@@ -267,6 +267,10 @@ projection counts three nulls, its longest case.
      - 69,632
      - 69,632
 
+At 6 multipliers the testbench also holds every update to 48,000 cycles, which is the
+schedule above with every step turnaround at its 40-cycle limit and the drain added, so
+that a sequencer that loses its lookahead fails even while it meets the bound.
+
 The update time that the testbench measures adds the accumulator's drain after the last
 word of the final snapshot and the crossing of the publish bit to ``bf_clk``, which are a
 few tens of cycles. At 6 and 8 multipliers about a third of the bound is spare. At 4 the
@@ -379,8 +383,14 @@ Floorplan
 The die is a 3:2 rectangle, wider east to west, at 52% utilization, where utilization is
 standard-cell area plus macro area over core area. With the macros' 1.391 mm2 and about
 0.85 mm2 of placed cells, the core needs (1.391 + 0.85) / 0.52 = 4.31 mm2, which at 3:2 is
-about 2,543 x 1,695 um. The first die is 2,610 x 1,740 um, which leaves a core margin of
-about 27 um on each side. The flow derives the final die from the first synthesis.
+about 2,543 x 1,695 um. The plan's first die was 2,610 x 1,740 um.
+
+The first synthesis gave 1.358 mm2 of scan-replaced cells, well above that estimate. The
+floorplan script sizes the core as (1.358 x 1.20 + 1.391) / 0.52 = 5.81 mm2, where the
+factor 1.20 allows for the clock tree, repair and hold buffers that placement does not
+yet hold. At 3:2 that gives a core of 2,956.8 x 1,961.8 um and a die of 2,977.0 x
+1,984.5 um. The placed design then sits at 48.4%, and the tree and repair buffers bring it
+towards 52%.
 
 Data flows west to east, and the macros sit in pairs whose pin edges face a shared channel
 that holds the logic between them.
@@ -411,7 +421,9 @@ edge. The beamformer port, ``bf_clk``, ``bf_rst_n`` and chain 7 are on the east 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal3 and part of Metal4,
 so only Metal4 gaps and Metal5 cross them. The power grid uses Metal1 rails, Metal5
 straps east to west and TopMetal1 straps north to south, with the supply pins on
-TopMetal1. The Metal5 straps cross each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+TopMetal1. In the current flow the Metal5 straps run only over the macros, and the rows
+are fed from the TopMetal1 straps through via stacks to the Metal1 rails, because the
+grid generator did not finish with Metal5 straps over the rows as well. The Metal5 straps cross each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
 pins, and ``VDDARRAY!`` joins ``VDD``. TopMetal2 is left to the chip. Static IR drop must
 stay within 3% on each rail.
 

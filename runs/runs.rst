@@ -1,0 +1,58 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Unit runs synthesize one
+unit alone, and ``p`` runs take the whole slice through the flow. Empty cells were not
+measured because the run stopped before that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 18 10 10 8 8 8 18
+
+   * - run
+     - source
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - j1
+     - commit 7c1d79f
+     - Jacobi unit, synthesis and unplaced timing at the slow corner
+     - -4.55
+     -
+     -
+     -
+     -
+     - 49,765 cells
+   * - j2
+     - commit 758bd99
+     - Jacobi unit, synthesis and unplaced timing at the slow corner
+     - +0.63
+     -
+     -
+     -
+     -
+     - 25,503 cells
+   * - s1
+     - commit 4994c17
+     - synthesis of the slice at 4, 6 and 8 multipliers
+     -
+     -
+     -
+     -
+     -
+     - 82,743 logic cells at 6
+   * - p1
+     - commit 4994c17
+     - global and detailed placement
+     - -0.020
+     - -0.045
+     - not run
+     - not run
+     - not run
+     - 1.4145 mm2 cells, 1.3910 mm2 macros
+
+Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1).

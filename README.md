@@ -1,0 +1,74 @@
+# RFI weight engine slice
+
+`rfi_engine` is one slice of the digital back end of a 16-element L-band phased-array feed.
+For each of four 1 MHz channels it accumulates the array's 16x16 covariance over an
+integration, eigendecomposes it with complex Jacobi rotations, builds a projector that
+removes up to three of the strongest interferers, and applies it to four beam weight
+vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
+136 MHz core clock, fifteen SRAM macros and about 100,000 placed cells.
+
+![Placed layout, run p1](runs/p1_place_small.png)
+
+*Placed layout of run p1 (commit 4994c17): accumulator lanes west, Jacobi engine in the
+middle, projector, weight projection and beamformer port east.*
+
+The design is not signed off. It is placed, and the clock tree, routing and sign-off runs
+are the next work.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock `clk`, slow corner | 7.352 ns | WNS -0.020 ns, TNS -0.045 ns (placed, ideal clocks) | p1 |
+| beamformer clock `bf_clk` | 8.0 ns | no failing path (placed, ideal clocks) | p1 |
+| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload` |
+| standard cells | about 32,000 planned, 64,000 locked | 82,743 logic cells, 500 buffers, 11,327 ties | s1 |
+| outline | 3:2 | 2,976.96 x 1,984.50 um | p1 |
+| utilization | 52% | 48.4% before the tree and repair | p1 |
+| macros | 15 | 15, 1,391,049 um2 | p1 |
+| insertion delay, skew | 3.0 ns, 0.6 ns | not built yet | |
+| hold, fast corner, hold buffers under 10% | | not run yet | |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | not judged yet | |
+| static IR drop | 3% per rail | not run yet | |
+| DRC, LVS | clean | not run yet | |
+| revision B change budget | 3% cells added, 2% moved | not started | |
+| bench mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off |
+
+Run records are in [runs/](runs/runs.rst). The specification starts at
+[doc/spec.rst](doc/spec.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Testing
+
+    make ci
+
+This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check,
+`signoff run signoff/rfi_engine.toml --only lock,design,bench,mutants`, the flow through
+placement with its constraint, macro, supply and floorplan checks, and `signoff run --early`
+on the placed database. It prints `N passed, N failed` and takes about 15 minutes.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make bench` | every bench run with Verilator, as sign-off builds them |
+| `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
+| `make unit` | the unit benches of the stream, Jacobi and projection units |
+| `make place` | the flow through placement, restarting from the stage whose inputs changed |
+| `make check-floorplan` | the floorplan and scan check of the placed design |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD,
+Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2 kit under
+`$PDK_ROOT`, and Python 3 with NumPy and pytest. Only `SIGNOFF PASS` from `signoff` counts as
+signed off.
+
+## Open items
+
+- The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
+  gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
+- The core power grid has Metal5 straps only over the macros.
+- The clock tree, routing, GDS, the whole sign-off run and revision B are not done.
+- Coverage is not measured yet.
