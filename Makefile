@@ -118,3 +118,13 @@ unit:
 	bash tests/unit/stream/run.sh
 	python3 tests/unit/projection/run_unit.py
 	python3 tests/unit/jacobi/run.py --build build/unit_jacobi
+
+# Own checks of the clock tree and hold buffers, on a database after the tree
+CHECK_DB ?= $(FLOW_BUILD)/final.odb
+.PHONY: check-clocks check-hold
+
+check-clocks:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_clocks.tcl
+
+check-hold:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_hold_buffers.tcl
