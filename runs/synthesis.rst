@@ -78,6 +78,11 @@ integration at 3,072 snapshots, and the sustained workload must run at 2,048. Ei
 multipliers give 100,399 cells, above sign-off's allowance of 1.5 times the locked 64,000.
 ``ROT_MULTS`` stays at 6, the planned value.
 
+Sign-off's ``size`` check passes on this netlist (82,743 cells against at most 96,000),
+and its ``gatesim`` check ran all seven bench runs on it from three random starts and
+from all ones, and every one passed. The final netlist's half of ``gatesim`` waits for
+the routed database.
+
 The die follows from the measured area: the core is (1.358 mm2 of scan-replaced cells
 x 1.20 + 1.391 mm2 of macros) / 0.52 = 5.81 mm2, or 2,956.8 x 1,961.8 um at 3:2.
 

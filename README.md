@@ -32,6 +32,8 @@ are the next work.
 | static IR drop | 3% per rail | not run yet | |
 | DRC, LVS | clean | not run yet | |
 | revision B change budget | 3% cells added, 2% moved | not started | |
+| gate simulation, synthesized netlist | every run from 3 random starts and all ones | all 7 runs pass | s1 |
+| synthesized size | 1.5 x 64,000 locked | 82,743 (sign-off `size` passes) | s1 |
 | bench mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off |
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
