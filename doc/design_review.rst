@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by reading concrete cases through it. Each
 row gives the failing case, its severity, the fix or the reason for none, and the bench run,
 test or flow step that covers it. Bench runs are named by their ``+test`` plusarg. Rows 11
-to 14 come from a second reading of the plan, and row 15 from the first implementation.
+to 14 come from a second reading of the plan, and rows 15 and 16 from the first implementation.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,15 @@ to 14 come from a second reading of the plan, and row 15 from the first implemen
      - Only the core reset clears those synchronizers, so the first word 0 read applies the
        published buffer.
      - ``bf_stop``, ``reset``.
+   * - 16
+     - An angle unit that delivers all eight pairs' angles inside the 40-cycle turnaround
+       must run five CORDIC passes side by side at one pair a cycle. Built so, it took about
+       26,600 cells, half the slice's planned size, and its stages of two chained
+       micro-rotations missed the clock by 4.55 ns before placement.
+     - serious
+     - Each step rotates first the 16 blocks that hold the next step's pivots, and an
+       iterative angle unit computes the next step's angles during the rest of the step.
+       The arithmetic is unchanged, the angle unit is 4,633 cells and the turnaround is 7
+       cycles.
+     - Jacobi unit bench (bit-exact at 4, 6 and 8 multipliers, late angles fail the run),
+       the turnaround assertion, ``workload`` (48,000-cycle schedule), placed run p1.
