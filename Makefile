@@ -18,9 +18,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
 
-.PHONY: flow synth scan floorplan pdn place ci-flow check-constraints check-floorplan flow-faults flow-clean FORCE
+.PHONY: flow synth scan floorplan pdn place cts grt route finish ci-flow check-constraints check-floorplan flow-faults flow-clean FORCE
 
-flow: place
+flow: finish
 
 # Run one stage, log it and record its time
 define run_stage
@@ -53,6 +53,19 @@ $(STAMPS)/pdn: FORCE
 $(STAMPS)/place: FORCE
 	@python3 flow/stamp.py $@ flow/place.tcl flow/sdc_guard.tcl flow/stitch.tcl flow/check_supply.tcl flow/picture.py $(SDC) $(COMMON)
 
+$(STAMPS)/cts: FORCE
+	@python3 flow/stamp.py $@ flow/cts.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+
+$(STAMPS)/grt: FORCE
+	@python3 flow/stamp.py $@ flow/grt.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+
+$(STAMPS)/route: FORCE
+	@python3 flow/stamp.py $@ flow/route.tcl flow/corners.tcl $(COMMON)
+
+$(STAMPS)/finish: FORCE
+	@python3 flow/stamp.py $@ flow/finish.tcl flow/gds.py flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl \
+	  flow/check_supply.tcl $(SDC) $(COMMON)
+
 # Stages
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth
 	$(call run_stage,synth,yosys -c flow/synth.tcl)
@@ -70,11 +83,30 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/pdn.odb $(STAMPS)/place
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
 	$(call run_stage,picture,klayout -zz -r flow/picture.py)
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/place.odb $(STAMPS)/cts
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(STAMPS)/grt
+	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(STAMPS)/route
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# The final database, its GDS and the routed picture
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/route.odb $(STAMPS)/finish
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,gds,klayout -zz -r flow/gds.py)
+	$(call run_stage,final_picture,klayout -zz -r flow/routed_picture.py)
+
 synth: $(FLOW_BUILD)/synth.v
 scan: $(FLOW_BUILD)/scan.odb
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.gds
 
 # Checks
 check-constraints: $(FLOW_BUILD)/place.odb
@@ -128,3 +160,10 @@ check-clocks:
 
 check-hold:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_hold_buffers.tcl
+
+# Scan shift simulation through every chain, on the placed database until CHECK_DB names another
+SCAN_DB = $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(FLOW_BUILD)/place.odb)
+.PHONY: check-scan
+
+check-scan:
+	CHECK_DB=$(SCAN_DB) bash scripts/scan_shift.sh

@@ -20,7 +20,8 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match "hold*" [$inst getName]]} {
+  # Match the last part of the name, since hold cells take their unit's hierarchy prefix
+  if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }

@@ -1,0 +1,193 @@
+# Clock tree and timing repair
+
+source flow/load.tcl
+source flow/corners.tcl
+source flow/sdc_guard.tcl
+read_db $build/place.odb
+read_corners
+set_parasitics
+read_flow_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the memory clock pins off their nets, so that the tree builder balances registers only
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend memory_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $memory_pins] memory clock pins held back"
+
+# Build the trees with at most 8 sinks a leaf, the kit's fanout limit.
+# Buffers stand 450 um apart on the trunks, because at 100 um the tree took 17 levels and 3 ns.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 450 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the clock at a pin or port and its arrival there at the slow corner, in seconds
+proc slow_arrival {name} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+  set clock [lindex [dict keys $arrival] 0]
+  return [list $clock [dict get $arrival $clock slow]]
+}
+
+# Return the tree nets below a net, each with the slow arrival at its driver and the driver's location
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      lappend found [list $net [lindex [slow_arrival [$bterm getName]] 1] $x $y]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lassign [$inst getLocation] x y
+        lappend found [list $net [lindex [slow_arrival [$iterm getName /]] 1] $x $y]
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Return the candidate whose estimated arrival at the pin is nearest the target.
+# The estimate is the driver's arrival, the buffer's own delay and wire_delay for each um from driver to pin.
+set wire_delay 0.2e-12
+proc pick_net {candidates target buffer_delay x y} {
+  global wire_delay dbu
+  set best {}
+  set best_error 1.0
+  foreach candidate $candidates {
+    lassign $candidate net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    set error [expr {abs($arrival + $buffer_delay + $wire_delay * $distance - $target)}]
+    if {$error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Hang each memory clock pin on a buffer of its own, placed at the tree net whose arrival puts the pin
+# memory_lead ahead of its domain's register mean. The lead takes most of the macros' input hold away.
+set memory_lead 0.3e-9
+set memory_buffer sg13g2_buf_8
+set hung {}
+foreach entry $memory_pins {
+  lassign $entry iterm root
+  lassign [slow_arrival [[lindex [$root getITerms] 0] getName /]] clock
+  set target [expr {[mean_clock_arrival $clock slow] * 1e-9 - $memory_lead}]
+  set candidates [tree_nets $root]
+  lassign [$iterm getAvgXY] ok x y
+  set choice [pick_net $candidates $target 0.15e-9 $x $y]
+  lappend hung [list $iterm $candidates $target $x $y $choice]
+}
+foreach entry $hung {
+  lassign $entry iterm candidates target x y choice
+  $iterm connect [lindex $choice 0]
+}
+estimate_parasitics -placement
+set index 0
+foreach entry $hung {
+  lassign $entry iterm candidates target x y choice
+  lassign $choice net arrival net_x net_y
+  insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$iterm getName /]] -buffer_name memory_clock_buffer_$index \
+    -net_name memory_clock_$index -location [list [expr {double($net_x) / $dbu}] [expr {double($net_y) / $dbu}]]
+  incr index
+}
+estimate_parasitics -placement
+
+# Move each buffer twice more, now that its own delay is known
+for {set pass 0} {$pass < 2} {incr pass} {
+  set moves {}
+  foreach entry $hung {
+    lassign $entry iterm candidates target x y
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set driver [lsearch -inline -index 0 $candidates [$input getNet]]
+    lassign $driver net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    set buffer_delay [expr {[lindex [slow_arrival [$iterm getName /]] 1] - $arrival - $wire_delay * $distance}]
+    lappend moves [list $buffer [pick_net $candidates $target $buffer_delay $x $y]]
+  }
+  set moved 0
+  foreach move $moves {
+    lassign $move buffer choice
+    lassign $choice net arrival net_x net_y
+    set input [$buffer findITerm A]
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+      $buffer setLocation $net_x $net_y
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: pass $pass moved $moved memory clock buffers"
+}
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_tree
+
+# Count port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_corners cts_tree
+
+# Repair setup, then hold with a margin at both corners, which brings the macros' slow-corner hold into view
+repair_timing -setup -repair_tns 100 -verbose
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Count the cells that hold repair added
+set hold_cells 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set master [$inst getMaster]
+    incr hold_cells
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# Legalize and report
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_tree cts
+report_corners cts
+report_size cts
+set cell_area [lindex [regexp -inline {, (\d+) um2} [exec cat $reports/cts_size.txt]] 1]
+set handle [open $reports/cts_hold.txt w]
+puts $handle "hold cells $hold_cells, [format %.0f $hold_area] um2, [format %.2f [expr {100.0 * $hold_area / $cell_area}]]% of cell area"
+close $handle
+puts "cts: [exec cat $reports/cts_hold.txt]"
+
+write_db $build/cts.odb

@@ -1,0 +1,56 @@
+# Global route
+
+source flow/load.tcl
+source flow/corners.tcl
+source flow/sdc_guard.tcl
+read_db $build/cts.odb
+read_corners
+set_parasitics
+set ::clock_tree_built 1
+read_flow_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+
+# Buffer the scan enable before routing, because its 10,268 loads on one net overran the router's
+# edge usage during repair after routing (GRT-0228). It is free here, so repair_design sees it.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Reserve more of the crowded lower layers, where the cell pins are.
+# Metal3 keeps 0.3 and Metal5 0.1, because with 0.5 and 0.15 the mouth of lane 2's channel at the accumulator
+# column's east edge (x 814 to 835 um, y 742 to 857 um) overflowed by about 20 horizontal tracks, and 0.4 on
+# Metal3 still left 21 once the scan enable was buffered. The loader and vector buses turn east there.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+
+# Route, and keep a failed result for the congestion map
+if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {
+  write_db $build/grt_failed.odb
+  error "grt: $message"
+}
+estimate_parasitics -global_routing
+report_corners grt_routed
+
+# Repair what the routed wires changed, and route the moved nets again
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# Put diodes on nets over the antenna ratio, with 30% margin, while rerouting is cheap
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.txt
+
+# Report
+estimate_parasitics -global_routing
+report_clock_tree grt
+report_corners grt
+report_size grt
+write_db $build/grt.odb
