@@ -41,6 +41,7 @@ check signoff-function signoff_check build/ci/function.log run signoff/rfi_engin
 check flow make ci-flow
 check signoff-early signoff_check build/ci/early.log run signoff/rfi_engine.toml --early build/flow/place.odb
 check floorplan make check-floorplan
+check scan make check-scan CHECK_DB=build/flow/place.odb
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
