@@ -55,4 +55,15 @@ measured because the run stopped before that stage.
      - not run
      - 1.4145 mm2 cells, 1.3910 mm2 macros
 
-Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1).
+   * - r1
+     - commit 42718a0
+     - clock tree, global and detailed route, GDS
+     - -0.238 at global route
+     - -1.61 at global route
+     - -0.164 fast, at global route
+     - 0
+     - 0 router violations
+     - 1.5649 mm2 cells, 1.3910 mm2 macros
+
+Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
+``routing.rst`` (r1).

@@ -7,13 +7,14 @@ removes up to three of the strongest interferers, and applies it to four beam we
 vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
 136 MHz core clock, fifteen SRAM macros and about 100,000 placed cells.
 
-![Placed layout, run p1](runs/p1_place_small.png)
+![Routed layout, run r1](runs/r1_routed_small.png)
 
-*Placed layout of run p1 (commit 4994c17): accumulator lanes west, Jacobi engine in the
+*Routed layout of run r1 (commit 42718a0): accumulator lanes west, Jacobi engine in the
 middle, projector, weight projection and beamformer port east.*
 
-The design is not signed off. It is placed, and the clock tree, routing and sign-off runs
-are the next work.
+The design is not signed off. It is routed to GDS with no router violation, but the core
+clock misses its insertion-delay and skew targets, and the whole sign-off run has not been
+made yet.
 
 ## Targets and results
 
@@ -26,11 +27,14 @@ are the next work.
 | outline | 3:2 | 2,976.96 x 1,984.50 um | p1 |
 | utilization | 52% | 48.4% before the tree and repair | p1 |
 | macros | 15 | 15, 1,391,049 um2 | p1 |
-| insertion delay, skew | 3.0 ns, 0.6 ns | not built yet | |
-| hold, fast corner, hold buffers under 10% | | not run yet | |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 3.52 ns, 1.04 ns (missed; 2.72 ns and 0.47 ns after the tree) | r1 |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.88 ns, 0.18 ns | r1 |
+| hold, fast corner | 0 ns | -0.164 ns at global route after repair, routed not judged | r1 |
+| hold buffers | under 10% of cell area | 2.43% | r1 |
 | maximum transition | 1.2 ns (0.8 ns in revision B) | not judged yet | |
 | static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| routing | no violation | 0 router, 0 antenna violations, 0 overflow | r1 |
+| DRC, LVS by the kit's decks | clean | not run yet | |
 | revision B change budget | 3% cells added, 2% moved | not started | |
 | gate simulation, synthesized netlist | every run from 3 random starts and all ones | all 7 runs pass | s1 |
 | synthesized size | 1.5 x 64,000 locked | 82,743 (sign-off `size` passes) | s1 |
@@ -48,7 +52,8 @@ Run records are in [runs/](runs/runs.rst). The specification starts at
 This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check,
 `signoff run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement with its constraint, macro, supply and floorplan checks, and `signoff run --early`
-on the placed database. It prints `N passed, N failed` and takes about 15 minutes.
+on the placed database, and the scan shift simulation of the placed netlist. It prints
+`N passed, N failed` and takes about 15 minutes.
 
 Other targets:
 
@@ -58,6 +63,8 @@ Other targets:
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
 | `make unit` | the unit benches of the stream, Jacobi and projection units |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
+| `make flow` | the flow through routing, fill and GDS (about 80 minutes on 8 threads) |
+| `make check-clocks`, `make check-hold`, `make check-scan` | insertion delay and skew, hold-buffer area, and the scan shift simulation |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 
 ## Tools
@@ -72,5 +79,7 @@ signed off.
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
 - The core power grid has Metal5 straps only over the macros.
-- The clock tree, routing, GDS, the whole sign-off run and revision B are not done.
+- The core clock misses 3.0 ns insertion and 0.6 ns skew after routing (runs/routing.rst).
+- Routed timing, DRC and LVS by the kit's decks, IR drop, the whole sign-off run and
+  revision B are not done.
 - Coverage runs in CI: 99.4% of lines and 98.2% of branches.
