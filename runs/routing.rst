@@ -81,8 +81,22 @@ first.
 Fix for the next run: keep each gated unit's registers on one side of a macro (region or
 placement guide), or give each side its own clone of the clock gate, and rebuild the tree.
 
-Not judged in r1: routed timing with sign-off's extraction (the flow's own final extraction
-gave implausible clock arrivals and is not used), the shift mode, DRC and LVS by the kit's
+Sign-off's own extraction and timing (``signoff run signoff/rfi_engine.toml --only
+parasitics,slack,clocks``) on the routed database gave these items, which replace the
+flow's final extraction, whose clock arrivals were implausible:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -1.1038 ns (at least 0), u_accum/seq_count[4]$_DFFE_PN0P_/Q to u_accum/u_lane1/op_a[3][4]$_DFF_P_/D; 131 of 21364 endpoints miss, by 40.47 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.10014 ns (at least 0), scan_in[0] to u_jacobi/u_angle/rotate_x[1][17]$_DFFE_PP_/SCD; 6 of 21333 endpoints miss, by 0.2598 ns in all
+   fail slew/func/typ_1p20V_25C: 375 ps (at most 150), u_wproj/acc_im[1][21]$_DFFE_PP_/CLK; 7 of 10232 pins over
+   clock_latency_ns=2.7832 clock_skew_ns=0.8096 port_skew_ns=0.14581
+
+Setup in the shift mode passes with 2.13 ns to spare. The worst setup path is the
+accumulator's operand select from run p1, now 1.1 ns short after routing, so the
+registered select noted there is the first RTL change to make.
+
+Not judged in r1: DRC and LVS by the kit's
 decks, IR drop, and the whole sign-off run. The core grid still has no Metal5 straps over
 the rows: adding them to the core grid stops the grid generator with PDN-0179, with
 PDN-0178 warnings about a remaining Metal1 channel for VSS.

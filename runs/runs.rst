@@ -58,9 +58,9 @@ measured because the run stopped before that stage.
    * - r1
      - commit 42718a0
      - clock tree, global and detailed route, GDS
-     - -0.238 at global route
-     - -1.61 at global route
-     - -0.164 fast, at global route
+     - -1.104 routed, sign-off extraction
+     - -40.47 routed, sign-off extraction
+     - -0.100 fast, sign-off extraction
      - 0
      - 0 router violations
      - 1.5649 mm2 cells, 1.3910 mm2 macros

@@ -20,7 +20,7 @@ made yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS -0.020 ns, TNS -0.045 ns (placed, ideal clocks) | p1 |
+| core clock `clk`, slow corner | 7.352 ns | WNS -1.104 ns routed (sign-off extraction), -0.020 ns placed | r1, p1 |
 | beamformer clock `bf_clk` | 8.0 ns | no failing path (placed, ideal clocks) | p1 |
 | update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload` |
 | standard cells | about 32,000 planned, 64,000 locked | 82,743 logic cells, 500 buffers, 11,327 ties | s1 |
@@ -29,7 +29,8 @@ made yet.
 | macros | 15 | 15, 1,391,049 um2 | p1 |
 | `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 3.52 ns, 1.04 ns (missed; 2.72 ns and 0.47 ns after the tree) | r1 |
 | `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.88 ns, 0.18 ns | r1 |
-| hold, fast corner | 0 ns | -0.164 ns at global route after repair, routed not judged | r1 |
+| hold, fast corner | 0 ns | -0.100 ns routed (sign-off extraction) | r1 |
+| clock-pin slew at typical | 150 ps | 375 ps on 7 of 10,232 pins | r1 |
 | hold buffers | under 10% of cell area | 2.43% | r1 |
 | maximum transition | 1.2 ns (0.8 ns in revision B) | not judged yet | |
 | static IR drop | 3% per rail | not run yet | |
