@@ -16,7 +16,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 COMMON := flow/settings.tcl flow/load.tcl flow/stamp.py
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
-SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
+SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc constraints/revision.sdc
 
 .PHONY: flow synth scan floorplan pdn place cts grt route finish ci-flow check-constraints check-floorplan flow-faults flow-clean FORCE
 
@@ -129,13 +129,16 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Verification
-.PHONY: ci bench bench-long xcheck model-test unit
+.PHONY: ci bench bench-assert bench-long xcheck model-test unit
 
 ci:
 	bash scripts/ci.sh
 
 bench:
 	bash scripts/run_bench.sh
+
+bench-assert:
+	BUILD=build/tb_assert ASSERT=1 bash scripts/run_bench.sh
 
 bench-long:
 	bash scripts/run_bench.sh "+test=longest"

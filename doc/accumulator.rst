@@ -163,6 +163,11 @@ takes the operands of slot s from the buffer, and in S + 32 and S + 33 the lanes
 idle. An off-diagonal slot forms x_i conj(x_j) with four 8x8 products. A diagonal slot
 forms I^2 + Q^2 of two elements, one for each macro, with the same four multipliers.
 
+Each lane registers the row and column indices and the diagonal flag of slot s in
+cycle S + s - 1, from the sequencer's next count. The operand select in cycle S + s
+then starts at a register of the lane rather than at the shared sequencer count,
+which fans out to all four lanes.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 50

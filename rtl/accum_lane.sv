@@ -8,6 +8,7 @@ module accum_lane #(
 
   input  logic         seq_valid,
   input  logic [4:0]   seq_slot,
+  input  logic [4:0]   seq_next,
   input  logic [1:0]   seq_chan,
   input  logic         seq_bank,
   input  logic         seq_first,
@@ -54,15 +55,36 @@ module accum_lane #(
     assign col_index[s] = ENTRY[3:0];
   end
 
+  // Operand select indices, registered from the next slot, so that the wide select starts at a register of the lane
+  logic [3:0]        row_sel;
+  logic [3:0]        col_sel;
+  logic              diagonal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_sel  <= row_index[0];
+      col_sel  <= col_index[0];
+      diagonal <= 1'b0;
+    end else begin
+      row_sel  <= row_index[seq_next];
+      col_sel  <= col_index[seq_next];
+      diagonal <= seq_next[4:1] == 4'b1111;
+    end
+  end
+
+  // The registered indices are those of the current slot
+  always_ff @(posedge clk) begin
+    assert (!rst_n || (row_sel == row_index[seq_slot] && col_sel == col_index[seq_slot]
+                       && diagonal == (seq_slot[4:1] == 4'b1111)));
+  end
+
   // Operand select
   logic [15:0]       x_i;
   logic [15:0]       x_j;
-  logic              diagonal;
   logic              seq_read;
 
-  assign x_i      = seq_vector[16*row_index[seq_slot] +: 16];
-  assign x_j      = seq_vector[16*col_index[seq_slot] +: 16];
-  assign diagonal = seq_slot[4:1] == 4'b1111;
+  assign x_i      = seq_vector[16*row_sel +: 16];
+  assign x_j      = seq_vector[16*col_sel +: 16];
   assign seq_read = seq_valid & ~seq_first;
 
   // Stage 1: operands and read address

@@ -127,17 +127,36 @@ module cov_accum (
   assign seq_valid = seq_running && seq_count < 6'd32;
   assign seq_read  = seq_valid && !seq_first;
 
+  // Next count, which the lanes also register their operand selects from
+  logic [5:0] seq_count_next;
+
+  always_comb begin
+    if (seq_load) begin
+      seq_count_next = 6'd0;
+    end else if (seq_running && seq_count != 6'(SEQ_CYCLES - 1)) begin
+      seq_count_next = seq_count + 6'd1;
+    end else begin
+      seq_count_next = seq_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_count <= 6'd0;
+    end else begin
+      seq_count <= seq_count_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_running <= 1'b0;
-      seq_count   <= 6'd0;
       seq_buffer  <= 1'b0;
       seq_chan    <= 2'd0;
       seq_bank    <= 1'b0;
       seq_first   <= 1'b0;
     end else if (seq_load) begin
       seq_running <= 1'b1;
-      seq_count   <= 6'd0;
       if (queue_count == 2'd0) begin
         seq_buffer <= vec_buffer;
         seq_chan   <= vec_chan;
@@ -152,8 +171,6 @@ module cov_accum (
     end else if (seq_running) begin
       if (seq_count == 6'(SEQ_CYCLES - 1)) begin
         seq_running <= 1'b0;
-      end else begin
-        seq_count <= seq_count + 6'd1;
       end
     end
   end
@@ -307,6 +324,7 @@ module cov_accum (
     .rst_n      (rst_n),
     .seq_valid  (seq_valid),
     .seq_slot   (seq_count[4:0]),
+    .seq_next   (seq_count_next[4:0]),
     .seq_chan   (seq_chan),
     .seq_bank   (seq_bank),
     .seq_first  (seq_first),
@@ -325,6 +343,7 @@ module cov_accum (
     .rst_n      (rst_n),
     .seq_valid  (seq_valid),
     .seq_slot   (seq_count[4:0]),
+    .seq_next   (seq_count_next[4:0]),
     .seq_chan   (seq_chan),
     .seq_bank   (seq_bank),
     .seq_first  (seq_first),
@@ -343,6 +362,7 @@ module cov_accum (
     .rst_n      (rst_n),
     .seq_valid  (seq_valid),
     .seq_slot   (seq_count[4:0]),
+    .seq_next   (seq_count_next[4:0]),
     .seq_chan   (seq_chan),
     .seq_bank   (seq_bank),
     .seq_first  (seq_first),
@@ -361,6 +381,7 @@ module cov_accum (
     .rst_n      (rst_n),
     .seq_valid  (seq_valid),
     .seq_slot   (seq_count[4:0]),
+    .seq_next   (seq_count_next[4:0]),
     .seq_chan   (seq_chan),
     .seq_bank   (seq_bank),
     .seq_first  (seq_first),

@@ -60,21 +60,30 @@ module ingress #(
   logic [1:0]  chan_q;
   logic        sov_q;
   logic [15:0] data_q;
+  logic        length_ok;
 
+  // The length check is registered beside the word, because data_q fans out across the unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
-      type_q  <= 1'b0;
-      chan_q  <= 2'd0;
-      sov_q   <= 1'b0;
-      data_q  <= 16'd0;
+      valid_q   <= 1'b0;
+      type_q    <= 1'b0;
+      chan_q    <= 2'd0;
+      sov_q     <= 1'b0;
+      data_q    <= 16'd0;
+      length_ok <= 1'b0;
     end else begin
-      valid_q <= in_valid;
-      type_q  <= in_type;
-      chan_q  <= in_chan;
-      sov_q   <= in_sov;
-      data_q  <= in_data;
+      valid_q   <= in_valid;
+      type_q    <= in_type;
+      chan_q    <= in_chan;
+      sov_q     <= in_sov;
+      data_q    <= in_data;
+      length_ok <= in_data[1:0] == 2'b00 && in_data >= LENGTH_MIN && in_data <= LENGTH_MAX;
     end
+  end
+
+  // The registered check equals the check of the registered word
+  always_ff @(posedge clk) begin
+    assert (!rst_n || length_ok == (data_q[1:0] == 2'b00 && data_q >= LENGTH_MIN && data_q <= LENGTH_MAX));
   end
 
   logic sample_word;
@@ -241,11 +250,6 @@ module ingress #(
       end
     end
   end
-
-  // Length check
-  logic length_ok;
-
-  assign length_ok = data_q[1:0] == 2'b00 && data_q >= LENGTH_MIN && data_q <= LENGTH_MAX;
 
   // Configuration registers
   always_ff @(posedge clk or negedge rst_n) begin

@@ -37,6 +37,7 @@ mkdir -p build/ci
 
 check model python3 -m pytest -q tests/model
 check xcheck bash scripts/xcheck.sh
+check bench-assert make bench-assert
 check signoff-function signoff_check build/ci/function.log run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants
 check flow make ci-flow
 check signoff-early signoff_check build/ci/early.log run signoff/rfi_engine.toml --early build/flow/place.odb

@@ -21,11 +21,16 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# Build as sign-off does, with the kit's SRAM models and a clock gate model
+# Build as sign-off does, with the kit's SRAM models and a clock gate model.
+# ASSERT=1 adds --assert, so that the RTL's assertions run too.
+flags=()
+if [ "${ASSERT:-0}" = 1 ]; then
+  flags+=(--assert)
+fi
 mkdir -p "$build"
 echo "building the bench in $build"
 start=$(date +%s.%N)
-verilator --cc --main --exe --timing --prefix Vbench --top-module rfi_engine_tb -o bench \
+verilator "${flags[@]}" --cc --main --exe --timing --prefix Vbench --top-module rfi_engine_tb -o bench \
   --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$build/obj" -Irtl -Itb \
