@@ -5,7 +5,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # Design rules
-set_max_transition 1.2 [current_design]
+set_max_transition $max_transition [current_design]
 set_max_fanout 8 [current_design]
 
 # On-chip variation

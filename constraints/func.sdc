@@ -1,14 +1,16 @@
 # Functional mode
 
+source constraints/revision.sdc
+
 # Core clock
 create_clock -name clk -period 7.352 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
-set_clock_uncertainty -hold 0.04 [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # Beamformer read clock
 create_clock -name bf_clk -period 8.0 [get_ports bf_clk]
 set_clock_uncertainty -setup 0.24 [get_clocks bf_clk]
-set_clock_uncertainty -hold 0.04 [get_clocks bf_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks bf_clk]
 
 # Hold scan and the reset bypass off, as in every functional cycle
 set_case_analysis 0 [get_ports scan_en]

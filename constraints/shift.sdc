@@ -1,14 +1,16 @@
 # Scan shift mode
 
+source constraints/revision.sdc
+
 # Core clock
 create_clock -name clk -period 20.0 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
-set_clock_uncertainty -hold 0.04 [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # Beamformer read clock
 create_clock -name bf_clk -period 20.0 [get_ports bf_clk]
 set_clock_uncertainty -setup 0.24 [get_clocks bf_clk]
-set_clock_uncertainty -hold 0.04 [get_clocks bf_clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks bf_clk]
 
 # Select the scan path and the reset bypass, as the tester does for every shift cycle
 set_case_analysis 1 [get_ports scan_en]

@@ -176,6 +176,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer clock wires that legalization and repair stretched, because in run r1 seven registers hung on a
+# trunk net 300 um from its buffer had 375 ps of clock slew
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+
 # Legalize and report
 detailed_placement
 optimize_mirroring

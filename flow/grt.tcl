@@ -36,8 +36,10 @@ estimate_parasitics -global_routing
 report_corners grt_routed
 
 # Repair what the routed wires changed, and route the moved nets again
+# Repair setup with 0.2 ns in hand, because extracted long nets carried 1.2 to 1.5 times the estimated
+# capacitance in run r1 and its worst paths lost about 1 ns from global route to sign-off
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement

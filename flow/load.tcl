@@ -31,11 +31,12 @@ proc set_parasitics {} {
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
   set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_layer_rc -via Via1 -resistance 2.0E-3
-  set_layer_rc -via Via2 -resistance 2.0E-3
-  set_layer_rc -via Via3 -resistance 2.0E-3
-  set_layer_rc -via Via4 -resistance 2.0E-3
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  # Take the cut resistance from the technology LEF (20 ohm), as extraction does, in place of the set-up's 2 ohm
+  set_layer_rc -via Via1 -resistance 20.0E-3
+  set_layer_rc -via Via2 -resistance 20.0E-3
+  set_layer_rc -via Via3 -resistance 20.0E-3
+  set_layer_rc -via Via4 -resistance 20.0E-3
+  set_layer_rc -via TopVia1 -resistance 4.0E-3
   set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
   set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
 }
