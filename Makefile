@@ -18,24 +18,26 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc constraints/revision.sdc
 
-.PHONY: flow synth scan floorplan pdn place cts grt route finish ci-flow check-constraints check-floorplan flow-faults flow-clean FORCE
+.PHONY: flow synth scan floorplan pdn place cts grt route eco finish revb congestion ci-flow check-constraints check-floorplan flow-faults flow-clean FORCE
 
 flow: finish
 
-# Run one stage, log it and record its time
-define run_stage
-	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	@echo "flow: $(1) started"
+# Run one stage in a build folder, log it and record its time
+define run_stage_in
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "flow: $(2) started"
 	@start=$$(date +%s); \
-	if $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
-	  echo "$(1) $$(( $$(date +%s) - start ))" > $(FLOW_BUILD)/reports/$(1).time; \
-	  echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	if $(3) > $(1)/logs/$(2).log 2>&1; then \
+	  echo "$(2) $$(( $$(date +%s) - start ))" > $(1)/reports/$(2).time; \
+	  echo "flow: $(2) done in $$(( $$(date +%s) - start )) s"; \
 	else \
-	  tail -n 25 $(FLOW_BUILD)/logs/$(1).log; \
-	  echo "flow: $(1) FAILED, see $(FLOW_BUILD)/logs/$(1).log"; \
+	  tail -n 25 $(1)/logs/$(2).log; \
+	  echo "flow: $(2) FAILED, see $(1)/logs/$(2).log"; \
 	  exit 1; \
 	fi
 endef
+
+run_stage = $(call run_stage_in,$(FLOW_BUILD),$(1),$(2))
 
 # Stage stamps
 $(STAMPS)/synth: FORCE
@@ -57,14 +59,20 @@ $(STAMPS)/cts: FORCE
 	@python3 flow/stamp.py $@ flow/cts.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(STAMPS)/grt: FORCE
-	@python3 flow/stamp.py $@ flow/grt.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+	@python3 flow/stamp.py $@ flow/grt.tcl flow/routing.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(STAMPS)/route: FORCE
 	@python3 flow/stamp.py $@ flow/route.tcl flow/corners.tcl $(COMMON)
 
+$(STAMPS)/congestion: FORCE
+	@python3 flow/stamp.py $@ flow/congestion.tcl flow/routing.tcl $(COMMON)
+
+$(STAMPS)/eco: FORCE
+	@python3 flow/stamp.py $@ flow/eco.tcl flow/routing.tcl flow/extract.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+
 $(STAMPS)/finish: FORCE
-	@python3 flow/stamp.py $@ flow/finish.tcl flow/gds.py flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl \
-	  flow/check_supply.tcl $(SDC) $(COMMON)
+	@python3 flow/stamp.py $@ flow/finish.tcl flow/final_report.tcl flow/extract.tcl flow/routing.tcl flow/gds.py \
+	  flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl flow/check_supply.tcl $(SDC) $(COMMON)
 
 # Stages
 $(FLOW_BUILD)/synth.v: $(STAMPS)/synth
@@ -92,11 +100,43 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb $(STAMPS)/grt
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb $(STAMPS)/route
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-# The final database, its GDS and the routed picture
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/route.odb $(STAMPS)/finish
+# Congestion map of the global route, drawn by the GUI without a display
+$(FLOW_BUILD)/reports/congestion.png: $(FLOW_BUILD)/grt.odb $(STAMPS)/congestion
+	$(call run_stage,congestion,env QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(THREADS) \
+	  flow/congestion.tcl)
+
+# Timing ECO on the extracted routed database
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/eco
+	$(call run_stage,extract_route,env EXTRACT_DB=$(FLOW_BUILD)/route.odb EXTRACT_SPEF=$(FLOW_BUILD)/route.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+# The final database, its parasitics, GDS and the routed picture
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/eco.odb $(STAMPS)/finish
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+	$(call run_stage,extract_final,env EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(FLOW_BUILD)/final.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,final_report,$(OPENROAD) flow/final_report.tcl)
 	$(call run_stage,gds,klayout -zz -r flow/gds.py)
 	$(call run_stage,final_picture,klayout -zz -r flow/routed_picture.py)
+
+# Revision B: the ECO script on revision A's routed database, in a folder of its own
+REVB_BUILD ?= build/revb
+REVB_ENV := env FLOW_BUILD=$(REVB_BUILD) REVISION=B
+
+$(REVB_BUILD)/stamps/revb: FORCE
+	@python3 flow/stamp.py $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/revb.tcl flow/routing.tcl \
+	  flow/extract.tcl flow/final_report.tcl flow/gds.py flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl \
+	  $(SDC) $(COMMON)
+
+$(REVB_BUILD)/final.gds: $(FLOW_BUILD)/final.gds $(REVB_BUILD)/stamps/revb
+	$(call run_stage_in,$(REVB_BUILD),revb,$(REVB_ENV) REVB_START=$(FLOW_BUILD)/final.odb \
+	  REVB_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) flow/revb.tcl)
+	$(call run_stage_in,$(REVB_BUILD),extract_final,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/final.odb \
+	  EXTRACT_SPEF=$(REVB_BUILD)/final.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage_in,$(REVB_BUILD),final_report,$(REVB_ENV) $(OPENROAD) flow/final_report.tcl)
+	$(call run_stage_in,$(REVB_BUILD),gds,$(REVB_ENV) klayout -zz -r flow/gds.py)
+	$(call run_stage_in,$(REVB_BUILD),final_picture,$(REVB_ENV) klayout -zz -r flow/routed_picture.py)
 
 synth: $(FLOW_BUILD)/synth.v
 scan: $(FLOW_BUILD)/scan.odb
@@ -106,7 +146,37 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
+congestion: $(FLOW_BUILD)/reports/congestion.png
 finish: $(FLOW_BUILD)/final.gds
+revb: $(REVB_BUILD)/final.gds
+
+# Hand-off views for the chip team, from the final database and its parasitics
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/rfi_engine,.gds .lef .v .spef _func.sdc _shift.sdc $(HANDOFF_CORNERS:%=_%.lib))
+HANDOFF_ENV := env HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(FLOW_BUILD)/final.spef
+
+.PHONY: handoff
+
+$(STAMPS)/handoff: FORCE
+	@python3 flow/stamp.py $@ flow/handoff.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+
+$(HANDOFF)/rfi_engine.gds $(HANDOFF)/rfi_engine.spef: $(HANDOFF)/rfi_engine.%: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final.$* $@
+
+$(HANDOFF)/rfi_engine.lef $(HANDOFF)/rfi_engine.v &: $(FLOW_BUILD)/final.gds $(STAMPS)/handoff
+	$(call run_stage,handoff_abstract,$(HANDOFF_ENV) HANDOFF_VIEW=abstract $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/rfi_engine_%.sdc: $(FLOW_BUILD)/final.gds $(STAMPS)/handoff
+	$(call run_stage,handoff_$*,$(HANDOFF_ENV) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/rfi_engine_%.lib: $(FLOW_BUILD)/final.gds $(STAMPS)/handoff
+	$(call run_stage,handoff_$*,$(HANDOFF_ENV) HANDOFF_VIEW=lib HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl)
+
+handoff: $(HANDOFF_VIEWS)
+	$(call run_stage,handoff_check,$(HANDOFF_ENV) HANDOFF_VIEW=check $(OPENROAD) flow/handoff.tcl)
 
 # Checks
 check-constraints: $(FLOW_BUILD)/place.odb
@@ -156,7 +226,11 @@ unit:
 
 # Own checks of the clock tree and hold buffers, on a database after the tree
 CHECK_DB ?= $(FLOW_BUILD)/final.odb
-.PHONY: check-clocks check-hold
+.PHONY: check-clocks check-hold signoff
+
+# Rebuild both revisions' layouts, then run sign-off and the own checks on them
+signoff: finish congestion revb handoff
+	bash scripts/signoff.sh
 
 check-clocks:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_clocks.tcl

@@ -9,4 +9,5 @@ RFI weight engine slice
    accumulator
    jacobi
    projection
+   integration
    design_review

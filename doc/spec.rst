@@ -124,7 +124,9 @@ Clocks, resets and modes
 The design has two sign-off modes. In the functional mode (``func``) ``scan_en`` and
 ``test_mode`` are held at 0, and in the scan shift mode (``shift``) both are held at 1 and
 each domain's chains shift on their own clock port. Setup uncertainty is 220 ps on ``clk``
-and 240 ps on ``bf_clk``.
+and 240 ps on ``bf_clk``. Hold uncertainty is 40 ps and the maximum transition 1.2 ns in
+revision A. Revision B raises the hold uncertainty to 60 ps and lowers the maximum
+transition to 0.8 ns, and the constraints select these values when ``REVISION`` is ``B``.
 
 Apart from the resets, three 4-bit buses of levels cross between the domains: the valid
 and select bits of the channels from the core to ``u_bfport`` (``pub_valid``, ``pub_sel``),
@@ -435,6 +437,24 @@ Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 t
 stitched by placement, and none ends on the first stage of a synchronizer. The scan ports
 are declared in the RTL and tied off until insertion. Clock gates take ``scan_en`` on
 their test enable, and ``test_mode`` selects the reset ports over the synchronized resets.
+
+Revision B
+----------
+
+Revision B adds aging margin and makes no functional change. It is a script,
+``flow/revb.tcl``, on revision A's routed database, run by ``make revb`` into
+``build/revb``. With ``REVISION`` set to ``B`` it reads the same constraints as revision A
+with 60 ps of hold uncertainty and a 0.8 ns maximum transition, repairs transitions, then
+hold, then any setup that the repairs cost, and routes the changed nets again. The clock
+tree's cells are marked dont-touch, and legalization runs with every untouched cell
+locked, so only new and resized cells move.
+
+The RTL, the macros, the clock tree and the existing placement are frozen. Added cells
+must stay under 3% of the cell area and moved instances under 2% of the instances, which
+``scripts/check_revb.py`` measures. Revision B has its own sign-off configuration,
+``signoff/rfi_engine_revb.toml``, with a ``[frozen]`` table against revision A's final
+database. Run on revision A's database (``-D layout=build/flow``), it gives revision B's
+figures before the ECO.
 
 Changes to the plan
 -------------------

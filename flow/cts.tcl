@@ -87,8 +87,10 @@ proc pick_net {candidates target buffer_delay x y} {
   return $best
 }
 
-# Hang each memory clock pin on a buffer of its own, placed at the tree net whose arrival puts the pin
+# Hang each memory clock pin on a buffer of its own, fed from the tree net whose arrival puts the pin
 # memory_lead ahead of its domain's register mean. The lead takes most of the macros' input hold away.
+# The buffer stands at the pin, because from the net's driver its wire gave 0.54 ns of slew at the fast
+# corner against the macros' 0.38 ns limit.
 set memory_lead 0.3e-9
 set memory_buffer sg13g2_buf_8
 set hung {}
@@ -111,7 +113,7 @@ foreach entry $hung {
   lassign $entry iterm candidates target x y choice
   lassign $choice net arrival net_x net_y
   insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$iterm getName /]] -buffer_name memory_clock_buffer_$index \
-    -net_name memory_clock_$index -location [list [expr {double($net_x) / $dbu}] [expr {double($net_y) / $dbu}]]
+    -net_name memory_clock_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   incr index
 }
 estimate_parasitics -placement
@@ -137,7 +139,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {$net ne [$input getNet]} {
       $input disconnect
       $input connect $net
-      $buffer setLocation $net_x $net_y
+      $buffer setLocation $x $y
       incr moved
     }
   }
@@ -181,6 +183,42 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
+
+# Split clock nets over the kit's fanout limit of 8 into groups by position, each behind a buffer.
+# The tree builder left bf_clk's root with 32 loads, because its buffers stand far apart.
+proc split_clock_fanout {limit buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y [$iterm getName /]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set sorted [lsort -integer -index 0 $loads]
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+      set group [lrange $sorted $start [expr {$start + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+        -buffer_name clock_split_$count -net_name clock_split_$count -location [list $x $y]
+      incr count
+    }
+  }
+  return $count
+}
+puts "cts: [split_clock_fanout 8 sg13g2_buf_16] buffers split clock nets over fanout 8"
 
 # Legalize and report
 detailed_placement

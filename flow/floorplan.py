@@ -171,6 +171,17 @@ for path in placements:
                           box.xMax() + to_dbu(halo), box.yMax() + to_dbu(halo))
 
 
+# Keep the placer out of each lane channel's east mouth, where the vector, loader and result buses turn.
+# Routing overflowed there in two runs, with the channel filled with cells up to the column's edge.
+mouth_left = to_dbu(accum_left + two_port_width - setting("mouth_inside"))
+mouth_right = to_dbu(accum_left + two_port_width + setting("mouth_outside"))
+for lane in range(4):
+    below = find_macro(f"u_accum/u_lane{lane}/u_ram_im/u_macro").getBBox()
+    above = find_macro(f"u_accum/u_lane{lane}/u_ram_re/u_macro").getBBox()
+    mouth = odb.dbBlockage_create(block, mouth_left, below.yMax() + to_dbu(halo), mouth_right, above.yMin() - to_dbu(halo))
+    mouth.setSoft()
+print(f"floorplan: soft blockages over 4 lane channel mouths")
+
 # Put the stream, clock, reset and scan pins west and the beamformer pins east
 west_pins = []
 east_pins = []

@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/sdc_guard.tcl
+source flow/routing.tcl
 read_db $build/cts.odb
 read_corners
 set_parasitics
@@ -18,14 +19,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Reserve more of the crowded lower layers, where the cell pins are.
-# Metal3 keeps 0.3 and Metal5 0.1, because with 0.5 and 0.15 the mouth of lane 2's channel at the accumulator
-# column's east edge (x 814 to 835 um, y 742 to 857 um) overflowed by about 20 horizontal tracks, and 0.4 on
-# Metal3 still left 21 once the scan enable was buffered. The loader and vector buses turn east there.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+# Reserve part of each layer
+set_layer_adjustments
 
 # Route, and keep a failed result for the congestion map
 if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {

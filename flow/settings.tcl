@@ -41,8 +41,10 @@ set core_margin 10.0
 set cell_growth 0.20
 
 set macro_halo 6.0
+set mouth_inside 20.0
+set mouth_outside 40.0
 set west_strip 120.0
-set lane_channel 100.0
+set lane_channel 130.0
 set jacobi_channel 400.0
 set bf_channel 120.0
 set wproj_channel 160.0

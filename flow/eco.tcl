@@ -1,0 +1,72 @@
+# Timing ECO on the routed database
+
+source flow/load.tcl
+source flow/corners.tcl
+source flow/sdc_guard.tcl
+source flow/routing.tcl
+read_db $build/route.odb
+read_corners
+set_parasitics
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Drop the routed database's guides, so that the repairs estimate the nets that they change from placement.
+# With the guides loaded, repairs stopped in the global router (RSZ-0074, GRT-0703, a crash in addDirtyNet),
+# because the guides no longer match the nets that antenna repair changed. The changed nets are routed afresh.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+estimate_parasitics -placement
+read_extracted $build/route.spef
+report_corners eco_before
+set block [ord::get_db_block]
+
+# Keep the database as it is when both corners meet timing and the design rules
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco: $slew_violations slew and $cap_violations capacitance violations"
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+  puts "eco: both corners meet timing and the design rules, nothing to repair"
+  write_db $build/eco.odb
+  exit
+}
+
+# Repair transitions, loads, setup and hold on the extracted parasitics
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+
+# Legalize with the untouched cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco: $added cells added"
+
+# Route what changed
+set changed [unroute_changed $before]
+puts "eco: $changed nets to route again"
+reroute $reports/eco_drc.rpt
+puts "eco: [router_violations $reports/eco_drc.rpt] router violations"
+check_antennas -report_file $reports/eco_antennas.txt
+report_size eco
+write_db $build/eco.odb

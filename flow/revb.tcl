@@ -1,0 +1,104 @@
+# Revision B ECO on revision A's routed database
+
+source flow/load.tcl
+source flow/corners.tcl
+source flow/sdc_guard.tcl
+source flow/routing.tcl
+if {![info exists ::env(REVISION)] || $::env(REVISION) ne "B"} {
+  error "revb: REVISION must be B"
+}
+read_db $::env(REVB_START)
+read_corners
+set_parasitics
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Report revision B's figures on revision A's layout
+proc report_revision {stage} {
+  global reports
+  report_corners $stage
+  set handle [open $reports/${stage}_slew.txt w]
+  puts $handle "max slew violations [sta::max_slew_violation_count]"
+  close $handle
+  report_check_types -max_slew -violators >> $reports/${stage}_slew.txt
+  puts "$stage: [exec head -n 1 $reports/${stage}_slew.txt]"
+}
+
+# Take the fill out, so that new and larger cells fit
+remove_fillers
+
+# Drop the routed database's guides, so that the repairs estimate the nets that they change from placement.
+# With the guides loaded, repairs stopped in the global router (RSZ-0074, GRT-0703, a crash in addDirtyNet),
+# because the guides no longer match the nets that antenna repair changed. The changed nets are routed afresh.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+estimate_parasitics -placement
+read_extracted $::env(REVB_SPEF)
+report_revision revb_before
+
+# Record the start: every cell's master and place, and the cell area
+set start [dict create]
+set start_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set start [$inst getName] [list [$master getName] [$inst getLocation]]
+  if {![$master isBlock] && ![string match sg13g2_fill* [$master getName]]} {
+    set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+
+# Keep the clock tree as it is
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend clock_cells [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+puts "revb: [llength $clock_cells] clock tree cells held"
+
+set before [net_pins]
+
+# Repair transitions to 0.8 ns and hold with 60 ps of uncertainty, then any setup that this costs
+repair_design
+repair_timing -hold -hold_margin 0.01 -verbose
+repair_timing -setup -repair_tns 100 -verbose
+
+# Legalize with the untouched cells locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
+      && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route what changed, fill and connect the supplies
+set changed [unroute_changed $before]
+puts "revb: $changed nets to route again"
+reroute $reports/revb_drc.rpt
+puts "revb: [router_violations $reports/revb_drc.rpt] router violations"
+check_antennas -report_file $reports/revb_antennas.txt
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+report_size revb
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v

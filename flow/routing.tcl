@@ -1,0 +1,79 @@
+# Routing and ECO steps
+
+# Reserve more of the crowded lower layers, where the cell pins are.
+# Metal3 keeps 0.3 and Metal5 0.1, because with 0.5 and 0.15 the mouth of lane 2's channel at the accumulator
+# column's east edge (x 814 to 835 um, y 742 to 857 um) overflowed by about 20 horizontal tracks, and 0.4 on
+# Metal3 still left 21 once the scan enable was buffered. The loader and vector buses turn east there.
+proc set_layer_adjustments {} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.1
+}
+
+# Read the extracted parasitics into both corners
+proc read_extracted {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Return each signal net's pins and their instances' places, to find what an edit touched
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+# Remove the wires of nets whose pins changed or moved, and return their count
+proc unroute_changed {before} {
+  set after [net_pins]
+  set changed 0
+  set block [ord::get_db_block]
+  dict for {name entries} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
+
+# Route globally afresh, so that the unrouted nets get guides, then let the detailed router keep the
+# existing wires and route the rest. Repair antennas and fail on any open net.
+proc reroute {drc_report} {
+  global reports
+  set_layer_adjustments
+  global_route -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  if {![design_is_routed]} {
+    error "eco: some nets are not routed"
+  }
+}
+
+# Count the router's remaining violations
+proc router_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    return 0
+  }
+  return [llength [regexp -all -inline -line {^violation type:} [exec cat $drc_report]]]
+}

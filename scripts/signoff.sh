@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Sign-off of both revisions and the project's own checks on the routed databases
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+flow=${FLOW_BUILD:-build/flow}
+revb=${REVB_BUILD:-build/revb}
+jobs=${JOBS:-5}
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+mkdir -p build/signoff
+passed=0
+failed=0
+failures=()
+
+# Run one check and keep its verdict
+check() {
+  local name=$1
+  shift
+  echo "signoff: $name started"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Judge a finished sign-off log: PASS, or OPEN with every miss in signoff/pending
+verdict() {
+  local log=$1
+  grep "^SIGNOFF " "$log" | tail -n 1
+  grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
+}
+
+# Start the three sign-off runs side by side: revision A, revision B's limits on revision A's
+# database before the ECO, and revision B
+signoff run signoff/rfi_engine.toml -j "$jobs" "${record[@]}" > build/signoff/rfi_engine.log 2>&1 &
+run_a=$!
+signoff run signoff/rfi_engine_revb.toml -D layout="$flow" -j "$jobs" --out build/signoff/rfi_engine_revb_before \
+  > build/signoff/rfi_engine_revb_before.log 2>&1 &
+run_before=$!
+wait "$run_before"
+signoff run signoff/rfi_engine_revb.toml -j "$jobs" "${record[@]}" > build/signoff/rfi_engine_revb.log 2>&1 &
+run_b=$!
+
+# Own checks meanwhile
+check scan-shift make --no-print-directory check-scan CHECK_DB="$flow/final.odb"
+check four-state bash scripts/xcheck.sh
+check clocks env CHECK_DB="$flow/final.odb" CHECK_SPEF="$flow/final.spef" \
+  openroad -no_init -no_splash -threads 4 -exit scripts/check_clocks.tcl
+check hold-buffers env CHECK_DB="$flow/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/check_hold_buffers.tcl
+check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py "$flow/final.odb"
+check revb-budget openroad -python -no_splash -exit scripts/check_revb.py "$flow/final.odb" "$revb/final.odb"
+
+# Collect the sign-off verdicts
+wait "$run_a"
+check signoff-revision-a verdict build/signoff/rfi_engine.log
+check signoff-revision-b-before verdict build/signoff/rfi_engine_revb_before.log
+wait "$run_b"
+check signoff-revision-b verdict build/signoff/rfi_engine_revb.log
+
+echo "signoff: failed checks: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
