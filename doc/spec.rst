@@ -406,9 +406,12 @@ that holds the logic between them.
    * - west strip, 120 um wide
      - ingress, vector buffers, configuration registers and egress, next to their pins
    * - accumulator column, about 705 um wide
-     - Four lane stacks, each ``u_ram_re`` (R0, pins down) over a channel of about 100 um
+     - Four lane stacks, each ``u_ram_re`` (R0, pins down) over a channel of 130 um
        with the lane's multiplier and adders, over ``u_ram_im`` (MX, pins up). The stacks
-       meet back to back.
+       meet back to back. A soft placement blockage covers each channel's east mouth, from
+       20 um inside the column's edge to 40 um outside it, because the vector, loader and
+       result buses turn there and global routing overflowed at the mouths with 100 um
+       channels filled with cells.
    * - Jacobi column, about 705 um wide, centered
      - ``u_ram_a`` (R0) over a channel of about 400 um holding the rotator, the angle unit
        and the loader, over ``u_ram_v`` (MX). Sequencer and projector control above and

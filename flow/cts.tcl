@@ -87,10 +87,11 @@ proc pick_net {candidates target buffer_delay x y} {
   return $best
 }
 
-# Hang each memory clock pin on a buffer of its own, fed from the tree net whose arrival puts the pin
+# Hang each memory clock pin on a pair of buffers, fed from the tree net whose arrival puts the pin
 # memory_lead ahead of its domain's register mean. The lead takes most of the macros' input hold away.
-# The buffer stands at the pin, because from the net's driver its wire gave 0.54 ns of slew at the fast
-# corner against the macros' 0.38 ns limit.
+# The feed buffer stands at the net's driver and the pin buffer at the macro pin. With one buffer at the
+# driver, its long wire gave 0.54 ns of slew at the fast corner against the macros' 0.38 ns limit, and
+# with one buffer at the pin, the long wire on the tree net delayed its registers by up to 1 ns.
 set memory_lead 0.3e-9
 set memory_buffer sg13g2_buf_8
 set hung {}
@@ -100,7 +101,7 @@ foreach entry $memory_pins {
   set target [expr {[mean_clock_arrival $clock slow] * 1e-9 - $memory_lead}]
   set candidates [tree_nets $root]
   lassign [$iterm getAvgXY] ok x y
-  set choice [pick_net $candidates $target 0.15e-9 $x $y]
+  set choice [pick_net $candidates $target 0.3e-9 $x $y]
   lappend hung [list $iterm $candidates $target $x $y $choice]
 }
 foreach entry $hung {
@@ -109,42 +110,47 @@ foreach entry $hung {
 }
 estimate_parasitics -placement
 set index 0
+set feeds {}
 foreach entry $hung {
   lassign $entry iterm candidates target x y choice
   lassign $choice net arrival net_x net_y
   insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$iterm getName /]] -buffer_name memory_clock_buffer_$index \
     -net_name memory_clock_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set pin_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
+    -buffer_name memory_clock_feed_$index -net_name memory_feed_$index \
+    -location [list [expr {double($net_x) / $dbu}] [expr {double($net_y) / $dbu}]]
+  lappend feeds [[[$pin_buffer findITerm A] getNet] getFirstOutput]
   incr index
 }
 estimate_parasitics -placement
 
-# Move each buffer twice more, now that its own delay is known
+# Move each feed buffer twice more, now that the pair's own delay is known
 for {set pass 0} {$pass < 2} {incr pass} {
   set moves {}
-  foreach entry $hung {
+  foreach entry $hung feed_pin $feeds {
     lassign $entry iterm candidates target x y
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    set input [$buffer findITerm A]
-    set driver [lsearch -inline -index 0 $candidates [$input getNet]]
+    set feed [$feed_pin getInst]
+    set driver [lsearch -inline -index 0 $candidates [[$feed findITerm A] getNet]]
     lassign $driver net arrival net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
     set buffer_delay [expr {[lindex [slow_arrival [$iterm getName /]] 1] - $arrival - $wire_delay * $distance}]
-    lappend moves [list $buffer [pick_net $candidates $target $buffer_delay $x $y]]
+    lappend moves [list $feed [pick_net $candidates $target $buffer_delay $x $y]]
   }
   set moved 0
   foreach move $moves {
-    lassign $move buffer choice
+    lassign $move feed choice
     lassign $choice net arrival net_x net_y
-    set input [$buffer findITerm A]
+    set input [$feed findITerm A]
     if {$net ne [$input getNet]} {
       $input disconnect
       $input connect $net
-      $buffer setLocation $x $y
+      $feed setLocation $net_x $net_y
       incr moved
     }
   }
   estimate_parasitics -placement
-  puts "cts: pass $pass moved $moved memory clock buffers"
+  puts "cts: pass $pass moved $moved memory clock feed buffers"
 }
 
 # Legalize the tree
