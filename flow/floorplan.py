@@ -140,13 +140,13 @@ wproj_channel = setting("wproj_channel")
 east_right = on_sites(core_right - setting("east_gap"))
 out1_bottom = middle + bf_channel / 2.0
 out0_bottom = middle - bf_channel / 2.0 - two_port_height
-p1_bottom = out1_bottom + two_port_height
+p1_bottom = out1_bottom + two_port_height + setting("macro_gap")
 p0_bottom = p1_bottom + wide_height + wproj_channel
 place("u_wproj/u_ram_out1/u_macro", east_right - two_port_width, out1_bottom, "R0")
 place("u_wproj/u_ram_out0/u_macro", east_right - two_port_width, out0_bottom, "MX")
 place("u_proj/u_ram_p1/u_macro", east_right - wide_width, p1_bottom, "MX")
 place("u_proj/u_ram_p0/u_macro", east_right - wide_width, p0_bottom, "R0")
-place("u_wproj/u_ram_win/u_macro", east_right - narrow_width, out0_bottom - narrow_height, "R0")
+place("u_wproj/u_ram_win/u_macro", east_right - narrow_width, out0_bottom - narrow_height - setting("macro_gap"), "R0")
 
 # Fix every macro in place
 for path, (x, y, orient) in placements.items():

@@ -41,6 +41,10 @@ set core_margin 10.0
 set cell_growth 0.20
 
 set macro_halo 6.0
+
+# Keep macros of different types apart, because their Metal4 supply pins sit at different places across
+# the edge. Abutted, a VDD! pin of u_ram_out1 met a VSS! pin of u_ram_p1 (run r1, at 2252.2, 1187.3 um).
+set macro_gap 12.0
 set mouth_inside 20.0
 set mouth_outside 40.0
 set west_strip 120.0
