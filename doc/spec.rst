@@ -408,7 +408,7 @@ that holds the logic between them.
    * - accumulator column, about 705 um wide
      - Four lane stacks, each ``u_ram_re`` (R0, pins down) over a channel of 130 um
        with the lane's multiplier and adders, over ``u_ram_im`` (MX, pins up). The stacks
-       meet back to back. A soft placement blockage covers each channel's east mouth, from
+       stand 12 um apart. A soft placement blockage covers each channel's east mouth, from
        20 um inside the column's edge to 40 um outside it, because the vector, loader and
        result buses turn there and global routing overflowed at the mouths with 100 um
        channels filled with cells.
@@ -426,7 +426,10 @@ edge. The beamformer port, ``bf_clk``, ``bf_rst_n`` and chain 7 are on the east 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal3 and part of Metal4,
 so only Metal4 gaps and Metal5 cross them. The power grid uses Metal1 rails, Metal5
 straps east to west and TopMetal1 straps north to south, with the supply pins on
-TopMetal1. In the current flow the Metal5 straps run only over the macros, and the rows
+TopMetal1. No two macros abut. Every pair stands at least 12 um apart, because abutted
+macros broke the DRC deck's Metal2 and NWell spacing (M2.b, NW.b1) along the shared edge,
+and two macro types with their Metal4 supply pins at different places shorted ``VDD`` to
+``VSS``. In the current flow the Metal5 straps run only over the macros, and the rows
 are fed from the TopMetal1 straps through via stacks to the Metal1 rails, because the
 grid generator did not finish with Metal5 straps over the rows as well. The Metal5 straps cross each macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
 pins, and ``VDDARRAY!`` joins ``VDD``. TopMetal2 is left to the chip. Static IR drop must

@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Drop the routed database's guides, so that the repairs estimate the nets that they change from placement.
 # With the guides loaded, repairs stopped in the global router (RSZ-0074, GRT-0703, a crash in addDirtyNet),
-# because the guides no longer match the nets that antenna repair changed. The changed nets are routed afresh.
+# because the guides no longer match the nets that antenna repair changed. Every net is routed afresh after.
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
@@ -62,9 +62,10 @@ check_placement -verbose
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
 puts "eco: $added cells added"
 
-# Route what changed
-set changed [unroute_changed $before]
-puts "eco: $changed nets to route again"
+# Route again
+set changed [changed_nets $before]
+unroute_all
+puts "eco: $changed nets changed, every net routed again"
 reroute $reports/eco_drc.rpt
 puts "eco: [router_violations $reports/eco_drc.rpt] router violations"
 check_antennas -report_file $reports/eco_antennas.txt

@@ -117,13 +117,14 @@ def on_sites(x):
     return snap(x - core_left, site_width) + core_left
 
 
-# Stack the four lanes in the accumulator column, pins facing each lane's channel
+# Stack the four lanes in the accumulator column, pins facing each lane's channel, with a gap between stacks
 lane_channel = setting("lane_channel")
 stack_height = 2.0 * two_port_height + lane_channel
+stack_pitch = stack_height + setting("macro_gap")
 accum_left = on_sites(core_left + setting("west_strip"))
-accum_bottom = on_rows(core_bottom + (core_height - 4.0 * stack_height) / 2.0)
+accum_bottom = on_rows(core_bottom + (core_height - 4.0 * stack_height - 3.0 * setting("macro_gap")) / 2.0)
 for lane in range(4):
-    stack_bottom = accum_bottom + (3 - lane) * stack_height
+    stack_bottom = accum_bottom + (3 - lane) * stack_pitch
     place(f"u_accum/u_lane{lane}/u_ram_im/u_macro", accum_left, stack_bottom, "MX")
     place(f"u_accum/u_lane{lane}/u_ram_re/u_macro", accum_left, stack_bottom + two_port_height + lane_channel, "R0")
 

@@ -34,7 +34,7 @@ remove_fillers
 
 # Drop the routed database's guides, so that the repairs estimate the nets that they change from placement.
 # With the guides loaded, repairs stopped in the global router (RSZ-0074, GRT-0703, a crash in addDirtyNet),
-# because the guides no longer match the nets that antenna repair changed. The changed nets are routed afresh.
+# because the guides no longer match the nets that antenna repair changed. Every net is routed afresh after.
 foreach net [[ord::get_db_block] getNets] {
   $net clearGuides
 }
@@ -90,9 +90,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route what changed, fill and connect the supplies
-set changed [unroute_changed $before]
-puts "revb: $changed nets to route again"
+# Route again, fill and connect the supplies
+set changed [changed_nets $before]
+unroute_all
+puts "revb: $changed nets changed, every net routed again"
 reroute $reports/revb_drc.rpt
 puts "revb: [router_violations $reports/revb_drc.rpt] router violations"
 check_antennas -report_file $reports/revb_antennas.txt

@@ -35,27 +35,29 @@ proc net_pins {} {
   return $pins
 }
 
-# Remove the wires of nets whose pins changed or moved, and return their count
-proc unroute_changed {before} {
+# Count the nets whose pins changed or moved
+proc changed_nets {before} {
   set after [net_pins]
   set changed 0
-  set block [ord::get_db_block]
   dict for {name entries} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $entries} {
-      continue
+    if {![dict exists $before $name] || [dict get $before $name] ne $entries} {
+      incr changed
     }
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
   }
   return $changed
 }
 
-# Route globally afresh, so that the unrouted nets get guides, then let the detailed router keep the
-# existing wires and route the rest. Repair antennas and fail on any open net.
+# Remove every signal wire. Removing only the changed nets' wires left the detailed router stuck at 638
+# violations on run r1's ECO, where resized and new cells met the old wires of untouched nets.
+proc unroute_all {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Route globally and in detail afresh, repair antennas and fail on any open net
 proc reroute {drc_report} {
   global reports
   set_layer_adjustments

@@ -42,8 +42,8 @@ set cell_growth 0.20
 
 set macro_halo 6.0
 
-# Keep macros of different types apart, because their Metal4 supply pins sit at different places across
-# the edge. Abutted, a VDD! pin of u_ram_out1 met a VSS! pin of u_ram_p1 (run r1, at 2252.2, 1187.3 um).
+# Keep every two macros apart. In run r1 abutted macros broke the deck's Metal2 and NWell spacing
+# (M2.b, NW.b1) along each shared edge, and a VDD! pin of u_ram_out1 met a VSS! pin of u_ram_p1.
 set macro_gap 12.0
 set mouth_inside 20.0
 set mouth_outside 40.0
