@@ -41,13 +41,13 @@ verdict() {
 
 # Start the three sign-off runs side by side: revision A, revision B's limits on revision A's
 # database before the ECO, and revision B
-signoff run signoff/rfi_engine.toml -j "$jobs" "${record[@]}" > build/signoff/rfi_engine.log 2>&1 &
+signoff run signoff/rfi_engine.toml -D layout="$flow" -j "$jobs" "${record[@]}" > build/signoff/rfi_engine.log 2>&1 &
 run_a=$!
-signoff run signoff/rfi_engine_revb.toml -D layout="$flow" -j "$jobs" --out build/signoff/rfi_engine_revb_before \
+signoff run signoff/rfi_engine_revb.toml -D layout="$flow" -D revision_a="$flow" -j "$jobs" "${record[@]}" --out build/signoff/rfi_engine_revb_before \
   > build/signoff/rfi_engine_revb_before.log 2>&1 &
 run_before=$!
 wait "$run_before"
-signoff run signoff/rfi_engine_revb.toml -j "$jobs" "${record[@]}" > build/signoff/rfi_engine_revb.log 2>&1 &
+signoff run signoff/rfi_engine_revb.toml -D layout="$revb" -D revision_a="$flow" -j "$jobs" "${record[@]}" > build/signoff/rfi_engine_revb.log 2>&1 &
 run_b=$!
 
 # Own checks meanwhile

@@ -1,9 +1,13 @@
 include = ["signoff/rfi_engine.limits.toml", "signoff/rfi_engine_common.toml"]
 
+# The flow's build folder; make signoff passes its own
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,11 +1,13 @@
 include = ["signoff/rfi_engine_revb.limits.toml", "signoff/rfi_engine_common.toml"]
 
-# The revision B database; -D layout=build/flow judges revision A's database against revision B's limits
+# The revision B database and revision A's build folder; -D layout=build/flow judges revision A's
+# database against revision B's limits
 [vars]
 layout = "build/revb"
+revision_a = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$revision_a/synth.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
@@ -20,6 +22,6 @@ sdc = ["constraints/shift.sdc"]
 vars = { REVISION = "B" }
 
 [frozen]
-start = "build/flow/final.odb"
+start = "$revision_a/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B makes no functional change and keeps the clock tree, pins and outline; it resizes in place, adds hold and slew buffers and moves cells only to legalize them"
