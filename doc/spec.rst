@@ -403,7 +403,7 @@ that holds the logic between them.
 
    * - region
      - first placement
-   * - west strip, 120 um wide
+   * - west strip, 180 um wide
      - ingress, vector buffers, configuration registers and egress, next to their pins
    * - accumulator column, about 705 um wide
      - Four lane stacks, each ``u_ram_re`` (R0, pins down) over a channel of 130 um
@@ -443,6 +443,14 @@ Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 t
 stitched by placement, and none ends on the first stage of a synchronizer. The scan ports
 are declared in the RTL and tied off until insertion. Clock gates take ``scan_en`` on
 their test enable, and ``test_mode`` selects the reset ports over the synchronized resets.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b1c4037, the last change that the routed runs called for (the
+accumulator lanes register their operand selects and the ingress its length check a cycle
+early). From then on an RTL change needs a reason from a report, a review or a failing test,
+and gets a row in the design review table. Revision B changes no RTL.
 
 Revision B
 ----------

@@ -30,13 +30,13 @@ if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -ve
 estimate_parasitics -global_routing
 report_corners grt_routed
 
-# Repair what the routed wires changed, and route the moved nets again
+# Repair what the routed wires changed inside an incremental route, so that the repaired nets are routed again
 # Repair setup with 0.2 ns in hand, because extracted long nets carried 1.2 to 1.5 times the estimated
 # capacitance in run r1 and its worst paths lost about 1 ns from global route to sign-off
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 

@@ -62,6 +62,8 @@ proc reroute {drc_report} {
   global reports
   set_layer_adjustments
   global_route -congestion_report_file $reports/eco_congestion.rpt
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_placement -verbose
   detailed_route -output_drc $drc_report -verbose 1
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp

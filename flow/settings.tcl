@@ -47,7 +47,10 @@ set macro_halo 6.0
 set macro_gap 12.0
 set mouth_inside 20.0
 set mouth_outside 40.0
-set west_strip 120.0
+# The west strip holds the ingress, the egress and the lanes' overflow from their channels. At 120 um it
+# was so crowded in run r4 that the global route took a 0.49 pF clock trunk 400 um down it, and lane 2's
+# leaves arrived 1.4 ns late.
+set west_strip 180.0
 set lane_channel 130.0
 set jacobi_channel 400.0
 set bf_channel 120.0
