@@ -2,6 +2,9 @@
 
 design = "design.json"
 
+# One of the kit's DRC decks had not finished on the 3 mm die after 180 minutes at the default patience
+patience = 6
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
