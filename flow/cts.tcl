@@ -218,7 +218,7 @@ proc split_clock_fanout {limit buffer} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
       insert_buffer -buffer_cell $buffer -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
-        -buffer_name clock_split_$count -net_name clock_split_$count -location [list $x $y]
+        -buffer_name clock_split_buffer_$count -net_name clock_split_net_$count -location [list $x $y]
       incr count
     }
   }

@@ -20,3 +20,8 @@ view.zoom_fit()
 picture = os.path.join(build, "reports", "final.png")
 view.save_image(picture, 1500, 1000)
 print(f"picture: {picture}")
+
+# Save a small copy for the README
+small = os.path.join(build, "reports", "final_small.png")
+view.save_image(small, 750, 500)
+print(f"picture: {small}")

@@ -65,5 +65,46 @@ measured because the run stopped before that stage.
      - 0 router violations
      - 1.5649 mm2 cells, 1.3910 mm2 macros
 
+   * - r2
+     - commit b51043e
+     - global route failed
+     - +0.120 placed
+     - 0 placed
+     - not reached
+     - 127
+     - not reached
+     - 1.4193 mm2 placed cells
+   * - r3
+     - commit dfcbfcd
+     - global route, stopped
+     - +0.615 placed
+     - 0 placed
+     - +0.036 after the tree
+     - 0
+     - not reached
+     - 1.5337 mm2 cells after the tree
+   * - r4
+     - commit d047a0e
+     - routed ECO, GDS
+     - -5.02 routed, sign-off extraction
+     - -97.45 routed, sign-off extraction
+     - -0.051 fast, flow extraction
+     - 0
+     - 0 router violations
+     - 1.5699 mm2 cells, 1.3910 mm2 macros
+   * - r6
+     - commit edece7b
+     - global route, ECO running
+     - -0.074 global route
+     - -0.116 global route
+     - -0.009 fast, global route
+     - 0
+     - not reached
+     - not reported
+
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
-``routing.rst`` (r1).
+``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6)
+and ``signoff_r1.rst`` (the whole sign-off of r1).
+Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
+``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6)
+and ``signoff_r1.rst`` (the whole sign-off of r1).

@@ -56,7 +56,9 @@ check four-state bash scripts/xcheck.sh
 check clocks env CHECK_DB="$flow/final.odb" CHECK_SPEF="$flow/final.spef" \
   openroad -no_init -no_splash -threads 4 -exit scripts/check_clocks.tcl
 check hold-buffers env CHECK_DB="$flow/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/check_hold_buffers.tcl
-check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py "$flow/final.odb"
+# The floorplan check reads the placed database, because it counts cells without fill and traces
+# the clocks before the tree
+check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py "$flow/place.odb"
 check revb-budget openroad -python -no_splash -exit scripts/check_revb.py "$flow/final.odb" "$revb/final.odb"
 
 # Collect the sign-off verdicts

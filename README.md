@@ -7,39 +7,47 @@ removes up to three of the strongest interferers, and applies it to four beam we
 vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
 136 MHz core clock, fifteen SRAM macros and about 100,000 placed cells.
 
-![Routed layout, run r1](runs/r1_routed_small.png)
+![Routed layout, run r4](runs/r4_routed_small.png)
 
-*Routed layout of run r1 (commit 42718a0): accumulator lanes west, Jacobi engine in the
+*Routed layout of run r4 (commit d047a0e): accumulator lanes west, Jacobi engine in the
 middle, projector, weight projection and beamformer port east.*
 
-The design is not signed off. It is routed to GDS with no router violation, but the core
-clock misses its insertion-delay and skew targets, and the whole sign-off run has not been
-made yet.
+The design is not signed off. Run r4 is routed to GDS with no router, antenna, short or LVS
+violation, but lane 2's paths through the crowded west strip miss setup by 5.02 ns at the
+slow corner, and the core clock misses its skew target. Run r6 widens the west strip and
+was in its ECO stage at the last landing. The whole sign-off has been run once, on run r1
+(runs/signoff_r1.rst), and each miss stands in signoff/pending with its figure.
+
+The RTL is frozen at commit b1c4037. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS -1.104 ns routed (sign-off extraction), -0.020 ns placed | r1, p1 |
-| beamformer clock `bf_clk` | 8.0 ns | no failing path (placed, ideal clocks) | p1 |
+| core clock `clk`, slow corner | 7.352 ns | WNS -5.02 ns routed (sign-off extraction); -0.074 ns at global route in r6 | r4, r6 |
+| beamformer clock `bf_clk` | 8.0 ns | no failing path | r4 |
+| hold, every corner | 0 ns | -0.030 ns slow, -0.007 ns fast, on scan paths into lane 2 (sign-off) | r4 |
 | update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload` |
-| standard cells | about 32,000 planned, 64,000 locked | 82,743 logic cells, 500 buffers, 11,327 ties | s1 |
-| outline | 3:2 | 2,976.96 x 1,984.50 um | p1 |
-| utilization | 52% | 48.4% before the tree and repair | p1 |
-| macros | 15 | 15, 1,391,049 um2 | p1 |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 3.52 ns, 1.04 ns (missed; 2.72 ns and 0.47 ns after the tree) | r1 |
-| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.88 ns, 0.18 ns | r1 |
-| hold, fast corner | 0 ns | -0.100 ns routed (sign-off extraction) | r1 |
-| clock-pin slew at typical | 150 ps | 375 ps on 7 of 10,232 pins | r1 |
-| hold buffers | under 10% of cell area | 2.43% | r1 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | not judged yet | |
-| static IR drop | 3% per rail | not run yet | |
-| routing | no violation | 0 router, 0 antenna violations, 0 overflow | r1 |
-| DRC, LVS by the kit's decks | clean | not run yet | |
-| revision B change budget | 3% cells added, 2% moved | not started | |
-| gate simulation, synthesized netlist | every run from 3 random starts and all ones | all 7 runs pass | s1 |
-| synthesized size | 1.5 x 64,000 locked | 82,743 (sign-off `size` passes) | s1 |
-| bench mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off |
+| standard cells | about 32,000 planned, 64,000 locked | 82,743 logic cells, 108,212 placed and routed | s1, r4 |
+| outline | 3:2 | 2,978.40 x 1,984.50 um | r4 |
+| utilization | 52% | 48.4% placed, 51.0% routed | r4 |
+| macros | 15, apart | 15, at least 12 um apart | r4 |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 3.189 ns, 1.066 ns routed (missed); 2.450 ns, 0.520 ns after the tree | r4 |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.738 ns, 0.084 ns | r4 |
+| memory clock lead | about 0.3 ns | 0.226 to 0.369 ns after the tree | r4 |
+| clock-pin slew at typical | 150 ps | 724 ps on 6 of 10,267 pins | r4 |
+| port register skew | 0.5 ns | 0.736 ns on one of 53 registers | r4 |
+| hold buffers | under 10% of cell area | 1.99% | r4 |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | 675 pins over 1.2 ns, 4,489 over 0.8 ns | r4 |
+| static IR drop | 3% per rail | passes | r1 |
+| routing, LVS | no violation | 0 router, 0 antenna violations, no short, LVS passes | r4 |
+| DRC by the kit's decks | clean | 6,960 violations at abutted macro edges; not judged since the gaps | r1 |
+| revision B change budget | 3% cells added, 2% moved | ECO not run yet | |
+| gate simulation | every run from 3 random starts and all ones | passes | r1 |
+| synthesized size | 1.5 x 64,000 locked | passes | r1 |
+| bench mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r1 |
+| coverage | 90% of lines and branches | passes, in CI | r1, CI |
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -61,10 +69,15 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | every bench run with Verilator, as sign-off builds them |
+| `make bench-assert` | the same runs built with `--assert`, so that the RTL's assertions run (in CI) |
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
 | `make unit` | the unit benches of the stream, Jacobi and projection units |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
-| `make flow` | the flow through routing, fill and GDS (about 80 minutes on 8 threads) |
+| `make flow` | the flow through routing, the routed ECO, fill and GDS (about 2.5 hours on 8 threads) |
+| `make congestion` | the global route's congestion map, drawn by the GUI off screen |
+| `make revb` | revision B's ECO on revision A's final database, into `build/revb` |
+| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlist, SPEF and SDC for the chip |
+| `make signoff` | all of the above, then `scripts/signoff.sh`: sign-off of revision A, of revision B's limits on revision A's database, and of revision B, and the own checks |
 | `make check-clocks`, `make check-hold`, `make check-scan` | insertion delay and skew, hold-buffer area, and the scan shift simulation |
 | `make check-floorplan` | the floorplan and scan check of the placed design |
 
@@ -73,14 +86,22 @@ Other targets:
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD,
 Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2 kit under
 `$PDK_ROOT`, and Python 3 with NumPy and pytest. Only `SIGNOFF PASS` from `signoff` counts as
-signed off.
+signed off. The project's own checks cover what sign-off does not measure: the scan shift
+simulation through every chain, the four-state Icarus run, insertion delay and skew by
+domain, utilization and the outline, hold-buffer area, and revision B's change budget. The
+SDC limits no clock-path slew, so no clock-slew script is needed.
 
 ## Open items
 
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
-- The core power grid has Metal5 straps only over the macros.
-- The core clock misses 3.0 ns insertion and 0.6 ns skew after routing (runs/routing.rst).
-- Routed timing, DRC and LVS by the kit's decks, IR drop, the whole sign-off run and
-  revision B are not done.
-- Coverage runs in CI: 99.4% of lines and 98.2% of branches.
+- The lanes' logic overflows their channels into the west strip and east of the column, and
+  in run r4 lane 2's nets and clock trunk took long detours there. Run r6 widens the strip;
+  it was not finished at the last landing.
+- The routed ECO repairs on extracted parasitics but then routes every net again, and where
+  the routes detour it loses what it repaired (runs/r4_r6.rst). It does not touch the tree.
+- The clock-split buffers and their nets share names in r4 and r6, which breaks the netlist
+  that sign-off reads; the tree stage names them apart from the next run on.
+- The whole sign-off ran only on r1. DRC has not been judged since the macro gaps, revision
+  B's ECO and the hand-off views have not run on a final database, and the core power grid
+  has Metal5 straps only over the macros.
