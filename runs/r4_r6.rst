@@ -5,8 +5,7 @@ Run r4 (commit d047a0e) is the first layout with every two macros 12 um apart, 1
 channels with soft blockages at their east mouths, the memory clock pins fed through buffer
 pairs, and the routed ECO stage. It reached GDS. Run r5 repeated its global route with the
 incremental route opened ahead of the repairs and gave the same result, so it was stopped.
-Run r6 (commit edece7b) widens the west strip from 120 to 180 um and was in its ECO stage
-when this record was written.
+Run r6 (commit edece7b) widens the west strip from 120 to 180 um and reached GDS.
 
 Clock tree, global route and ECO
 --------------------------------
@@ -54,7 +53,7 @@ The picture is run r4's routed layout.
 Sign-off checks on run r4, with ``--only`` (``build/signoff/r4``), passed placement, grid,
 macros, antenna, corners, sdc, constrained and exceptions. The routing and LVS checks found no
 short, so the abutment short of r1 is gone (LVS 12 of 13 items, the thirteenth being the
-stale pending row). The run was recorded in ``runs/signoff.csv``. The misses::
+stale pending row). The run was recorded in ``runs/signoff.csv``, whose setup and hold rows run r6 later replaced. The misses::
 
    parasitics: 4 of 108228 loaded nets have no or partial parasitics: clock_split_035519 ...
    crossings: yosys: Cannot add cell `\clock_split_035519' because a signal with the same name
@@ -89,6 +88,7 @@ slow corner, and 4,489 pins over the 0.8 ns transition at the slow corner.
      - r4 routed
      - r6 tree
      - r6 global route
+     - r6 routed
    * - setup WNS, slow (ns)
      - -0.020
      - +0.255
@@ -96,6 +96,7 @@ slow corner, and 4,489 pins over the 0.8 ns transition at the slow corner.
      - -5.02 (sign-off)
      - +0.350
      - -0.074
+     - -1.432 (sign-off)
    * - hold WNS, fast (ns)
      - not run
      - +0.034
@@ -103,6 +104,7 @@ slow corner, and 4,489 pins over the 0.8 ns transition at the slow corner.
      - -0.051 (flow)
      - +0.042
      - -0.009
+     - -0.151 (sign-off)
    * - ``clk`` skew, slow (ns)
      - not run
      - 0.520
@@ -110,6 +112,7 @@ slow corner, and 4,489 pins over the 0.8 ns transition at the slow corner.
      - 1.066
      - 0.683
      - 0.914
+     - 0.964
    * - global route overflow
      - not run
      -
@@ -117,6 +120,7 @@ slow corner, and 4,489 pins over the 0.8 ns transition at the slow corner.
      -
      -
      - 0
+     - -
    * - hold cells (% of cell area)
      - not run
      - 1.01
@@ -124,6 +128,31 @@ slow corner, and 4,489 pins over the 0.8 ns transition at the slow corner.
      - 1.99
      - 1.21
      -
+     - not measured
 
-Not run on r4: the whole sign-off (DRC, LVS and the function checks), revision B's ECO and
-the hand-off views.
+Routed layout of run r6
+-----------------------
+
+.. image:: r6_routed.png
+   :width: 100%
+
+The picture is run r6's routed layout. Its sign-off figures were recorded in ``runs/signoff.csv``. Its ECO repaired 544 slew and 30 capacitance
+violations and the hold misses, and routed every net again with 0 router and antenna
+violations. Sign-off's ``--only parasitics,slack,clocks,electrical`` on r6
+(``build/signoff/r6``)::
+
+   setup/func/slow_1p08V_125C: -1.4322 ns, u_ingress/sov_q$_DFF_PN0_/Q to u_ingress/g_buffer[0].g_element[6].u_gate/u_cell/GATE; 81 of 21419 endpoints miss
+   hold/func/fast_1p32V_m40C: -0.15141 ns, u_ingress/vec_data[488]$_DFF_P_/Q to u_ingress/vec_data[244]$_DFF_P_/SCD; 54 of 21403 endpoints miss
+   port_skew/func/slow_1p08V_125C/clk: 0.53174 ns (at most 0.5), u_ingress/vec_data[373]$_DFF_P_/CLK
+   slew/func/typ_1p20V_25C: 421.54 ps (at most 150), u_wproj/prod0[63]$_DFF_P_/CLK; 6 of 10267 pins over
+   slew/func/slow_1p08V_125C: 593 pins over; worst u_jacobi/u_loader/_3520_/A1 3.473 ns
+
+Lane 2 no longer binds. The worst setup path now ends at the enable of a vector-buffer
+element's clock gate: the gate sits at the root of its 16-register subtree, so its clock
+arrives 1.0 ns before the registers' (1.775 against 2.735 ns), and the enable logic behind
+``sov_q`` has that much less time. The hold misses are scan paths between vector-buffer
+registers. ``scripts/check_clocks.tcl`` with the flow's SPEF gave 2.268 to 3.232 ns and
+0.964 ns of skew for ``clk`` (FAILED) and 0.076 ns for ``bf_clk``.
+
+Not run on r4 or r6: the whole sign-off (DRC and the function checks), revision B's ECO and
+the hand-off views. r6 has the same clock-split naming fault as r4.

@@ -94,13 +94,13 @@ measured because the run stopped before that stage.
      - 1.5699 mm2 cells, 1.3910 mm2 macros
    * - r6
      - commit edece7b
-     - global route, ECO running
-     - -0.074 global route
-     - -0.116 global route
-     - -0.009 fast, global route
+     - routed ECO, GDS
+     - -1.432 routed, sign-off extraction
+     - -57.76 routed, sign-off extraction
+     - -0.151 fast, sign-off extraction
      - 0
-     - not reached
-     - not reported
+     - 0 router violations
+     - 1.5681 mm2 cells, 1.3910 mm2 macros
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6)

@@ -7,16 +7,17 @@ removes up to three of the strongest interferers, and applies it to four beam we
 vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
 136 MHz core clock, fifteen SRAM macros and about 100,000 placed cells.
 
-![Routed layout, run r4](runs/r4_routed_small.png)
+![Routed layout, run r6](runs/r6_routed_small.png)
 
-*Routed layout of run r4 (commit d047a0e): accumulator lanes west, Jacobi engine in the
+*Routed layout of run r6 (commit edece7b): accumulator lanes west, Jacobi engine in the
 middle, projector, weight projection and beamformer port east.*
 
-The design is not signed off. Run r4 is routed to GDS with no router, antenna, short or LVS
-violation, but lane 2's paths through the crowded west strip miss setup by 5.02 ns at the
-slow corner, and the core clock misses its skew target. Run r6 widens the west strip and
-was in its ECO stage at the last landing. The whole sign-off has been run once, on run r1
-(runs/signoff_r1.rst), and each miss stands in signoff/pending with its figure.
+The design is not signed off. Runs r4 and r6 are routed to GDS with no router or antenna
+violation, and sign-off's routing and LVS checks pass on r4. Run r6, with a wider west strip,
+misses setup by 1.43 ns at the slow corner at the vector buffers' clock-gate enables and hold
+by 0.15 ns at the fast corner, and the core clock misses its skew target. The whole sign-off
+has been run once, on run r1 (runs/signoff_r1.rst), and each miss stands in signoff/pending
+with its figure.
 
 The RTL is frozen at commit b1c4037. A later RTL change needs a reason from a report, a
 review or a failing test.
@@ -25,21 +26,21 @@ review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS -5.02 ns routed (sign-off extraction); -0.074 ns at global route in r6 | r4, r6 |
-| beamformer clock `bf_clk` | 8.0 ns | no failing path | r4 |
-| hold, every corner | 0 ns | -0.030 ns slow, -0.007 ns fast, on scan paths into lane 2 (sign-off) | r4 |
+| core clock `clk`, slow corner | 7.352 ns | WNS -1.432 ns routed, 81 endpoints (sign-off extraction); -5.02 ns in r4 | r6, r4 |
+| beamformer clock `bf_clk` | 8.0 ns | no failing path | r6 |
+| hold, every corner | 0 ns | -0.151 ns fast, 54 endpoints, on scan paths in the vector buffers (sign-off) | r6 |
 | update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload` |
-| standard cells | about 32,000 planned, 64,000 locked | 82,743 logic cells, 108,212 placed and routed | s1, r4 |
+| standard cells | about 32,000 planned, 64,000 locked | 82,743 logic cells, 108,031 placed and routed | s1, r6 |
 | outline | 3:2 | 2,978.40 x 1,984.50 um | r4 |
 | utilization | 52% | 48.4% placed, 51.0% routed | r4 |
 | macros | 15, apart | 15, at least 12 um apart | r4 |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 3.189 ns, 1.066 ns routed (missed); 2.450 ns, 0.520 ns after the tree | r4 |
-| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.738 ns, 0.084 ns | r4 |
-| memory clock lead | about 0.3 ns | 0.226 to 0.369 ns after the tree | r4 |
-| clock-pin slew at typical | 150 ps | 724 ps on 6 of 10,267 pins | r4 |
-| port register skew | 0.5 ns | 0.736 ns on one of 53 registers | r4 |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 3.232 ns, 0.964 ns routed (missed); 2.763 ns, 0.683 ns after the tree | r6 |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.718 ns, 0.076 ns | r6 |
+| memory clock lead | about 0.3 ns | 0.243 to 0.397 ns after the tree | r6 |
+| clock-pin slew at typical | 150 ps | 422 ps on 6 of 10,267 pins | r6 |
+| port register skew | 0.5 ns | 0.532 ns on 2 of 52 registers | r6 |
 | hold buffers | under 10% of cell area | 1.99% | r4 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | 675 pins over 1.2 ns, 4,489 over 0.8 ns | r4 |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | 593 pins over 1.2 ns (r6); 4,489 over 0.8 ns (r4) | r6, r4 |
 | static IR drop | 3% per rail | passes | r1 |
 | routing, LVS | no violation | 0 router, 0 antenna violations, no short, LVS passes | r4 |
 | DRC by the kit's decks | clean | 6,960 violations at abutted macro edges; not judged since the gaps | r1 |
@@ -95,9 +96,10 @@ SDC limits no clock-path slew, so no clock-slew script is needed.
 
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
-- The lanes' logic overflows their channels into the west strip and east of the column, and
-  in run r4 lane 2's nets and clock trunk took long detours there. Run r6 widens the strip;
-  it was not finished at the last landing.
+- The lanes' logic overflows their channels into the west strip and east of the column. In
+  run r4 lane 2's nets and clock trunk took long detours there; run r6's wider strip cured
+  most of it. r6's worst setup paths end at the vector buffers' clock-gate enables, whose
+  gates are clocked 1.0 ns before their registers.
 - The routed ECO repairs on extracted parasitics but then routes every net again, and where
   the routes detour it loses what it repaired (runs/r4_r6.rst). It does not touch the tree.
 - The clock-split buffers and their nets share names in r4 and r6, which breaks the netlist
