@@ -228,8 +228,9 @@ unit:
 CHECK_DB ?= $(FLOW_BUILD)/final.odb
 .PHONY: check-clocks check-hold signoff
 
-# Rebuild both revisions' layouts, then run sign-off and the own checks on them
-signoff: finish congestion revb handoff
+# Rebuild revision A's layout and its views; scripts/signoff.sh then builds revision B's ECO while
+# revision A is signed off, and runs the other sign-offs and the own checks
+signoff: finish congestion handoff
 	bash scripts/signoff.sh
 
 check-clocks:

@@ -109,6 +109,15 @@ proc restore_guides {guides except} {
 # within their guides. With the other wires kept as well, the router reached no violation on run r7's
 # database but left 14 nets open on resized cells, whose pin shapes had changed.
 # Antennas are repaired as after the first detailed route.
+# Antenna repair after the ECO's detailed route: a margin of 0 keeps the first detailed route's three
+# rounds without margin; revision B sets a margin and more rounds, because run r9's revision B ECO left
+# u_jacobi/u_angle/net32307 at a Metal3 ratio of 217.63 against 200 after three rounds.
+if {![info exists ::eco_antenna_margin]} {
+  set ::eco_antenna_margin 0
+}
+if {![info exists ::eco_antenna_rounds]} {
+  set ::eco_antenna_rounds 3
+}
 proc reroute_changed {drc_report guides changed} {
   # Global routing passes over every net that has a wire, so the changed nets lose theirs first
   destroy_wires $changed
@@ -122,10 +131,28 @@ proc reroute_changed {drc_report guides changed} {
   }
   unroute_all
   detailed_route -output_drc $drc_report -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $drc_report -verbose 1
+  if {$::eco_antenna_margin == 0} {
+    for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+      repair_antennas sg13g2_antennanp
+      detailed_route -output_drc $drc_report -verbose 1
+    }
+  } else {
+    # Repair with a margin, so that nets just under the ratio in this check get a diode too, and route
+    # again only while a repair added cells
+    set block [ord::get_db_block]
+    for {set round 0} {$round < $::eco_antenna_rounds} {incr round} {
+      set cells [llength [$block getInsts]]
+      repair_antennas sg13g2_antennanp -ratio_margin $::eco_antenna_margin
+      set added [expr {[llength [$block getInsts]] - $cells}]
+      puts "eco: antenna round $round added $added diodes"
+      if {$added == 0} {
+        break
+      }
+      detailed_route -output_drc $drc_report -verbose 1
+    }
   }
+  # The count is printed for the log; sign-off's antenna check judges the result
+  puts "eco: [check_antennas] nets over the antenna ratio after repair"
   if {![design_is_routed]} {
     # Name the open nets and keep the database, so that the next run can start from what is known
     design_is_routed -verbose

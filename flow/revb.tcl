@@ -3,6 +3,9 @@
 source flow/load.tcl
 source flow/corners.tcl
 source flow/sdc_guard.tcl
+# Antenna repair after the ECO route: 30% margin, up to five rounds
+set ::eco_antenna_margin 30
+set ::eco_antenna_rounds 5
 source flow/eco_routing.tcl
 if {![info exists ::env(REVISION)] || $::env(REVISION) ne "B"} {
   error "revb: REVISION must be B"

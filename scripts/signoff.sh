@@ -6,7 +6,7 @@ export TMPDIR=/tmp
 
 flow=${FLOW_BUILD:-build/flow}
 revb=${REVB_BUILD:-build/revb}
-jobs=${JOBS:-5}
+jobs=${JOBS:-4}
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
@@ -39,16 +39,18 @@ verdict() {
   grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
 }
 
-# Start the three sign-off runs side by side: revision A, revision B's limits on revision A's
-# database before the ECO, and revision B
+# Revision A's sign-off and revision B's limits on revision A's database (before the ECO) start side by
+# side as soon as revision A is routed; revision B's ECO runs meanwhile, and its sign-off starts once the
+# run before the ECO has ended. At most two sign-off runs share the machine: three together with other
+# work ran out of memory in run r9.
 signoff run signoff/rfi_engine.toml -D layout="$flow" -j "$jobs" "${record[@]}" > build/signoff/rfi_engine.log 2>&1 &
 run_a=$!
 signoff run signoff/rfi_engine_revb.toml -D layout="$flow" -D revision_a="$flow" -j "$jobs" "${record[@]}" --out build/signoff/rfi_engine_revb_before \
   > build/signoff/rfi_engine_revb_before.log 2>&1 &
 run_before=$!
-wait "$run_before"
-signoff run signoff/rfi_engine_revb.toml -D layout="$revb" -D revision_a="$flow" -j "$jobs" "${record[@]}" > build/signoff/rfi_engine_revb.log 2>&1 &
-run_b=$!
+
+# Revision B's ECO on revision A's routed database
+check revision-b-layout make --no-print-directory revb
 
 # Own checks meanwhile
 check scan-shift make --no-print-directory check-scan CHECK_DB="$flow/final.odb"
@@ -60,6 +62,10 @@ check hold-buffers env CHECK_DB="$flow/final.odb" openroad -no_init -no_splash -
 # the clocks before the tree
 check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py "$flow/place.odb"
 check revb-budget openroad -python -no_splash -exit scripts/check_revb.py "$flow/final.odb" "$revb/final.odb"
+
+wait "$run_before"
+signoff run signoff/rfi_engine_revb.toml -D layout="$revb" -D revision_a="$flow" -j "$jobs" "${record[@]}" > build/signoff/rfi_engine_revb.log 2>&1 &
+run_b=$!
 
 # Collect the sign-off verdicts
 wait "$run_a"
