@@ -239,6 +239,12 @@ check-clocks:
 check-hold:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_hold_buffers.tcl
 
+# RTL and synthesized netlist side by side on the bench's runs, in place of sign-off's register comparison
+.PHONY: check-lockstep
+
+check-lockstep: $(FLOW_BUILD)/synth.v
+	LOCKSTEP_NETLIST=$(FLOW_BUILD)/synth.v bash scripts/check_lockstep.sh
+
 # Scan shift simulation through every chain, on the placed database until CHECK_DB names another
 SCAN_DB = $(if $(filter command line environment,$(origin CHECK_DB)),$(CHECK_DB),$(FLOW_BUILD)/place.odb)
 .PHONY: check-scan

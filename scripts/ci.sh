@@ -40,6 +40,7 @@ check xcheck bash scripts/xcheck.sh
 check bench-assert make bench-assert
 check signoff-function signoff_check build/ci/function.log run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants
 check flow make ci-flow
+check lockstep make check-lockstep
 check signoff-early signoff_check build/ci/early.log run signoff/rfi_engine.toml --early build/flow/place.odb
 check floorplan make check-floorplan
 check scan make check-scan CHECK_DB=build/flow/place.odb

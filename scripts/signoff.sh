@@ -55,6 +55,7 @@ check revision-b-layout make --no-print-directory revb
 # Own checks meanwhile
 check scan-shift make --no-print-directory check-scan CHECK_DB="$flow/final.odb"
 check four-state bash scripts/xcheck.sh
+check lockstep make --no-print-directory check-lockstep
 check clocks env CHECK_DB="$flow/final.odb" CHECK_SPEF="$flow/final.spef" \
   openroad -no_init -no_splash -threads 4 -exit scripts/check_clocks.tcl
 check hold-buffers env CHECK_DB="$flow/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/check_hold_buffers.tcl
