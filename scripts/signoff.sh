@@ -39,14 +39,25 @@ verdict() {
   grep -q "^SIGNOFF \(PASS\|OPEN\)" "$log"
 }
 
+# Judge a run that --only limits: PARTIAL, with every miss of its checks in signoff/pending
+verdict_partial() {
+  local log=$1
+  grep "^SIGNOFF " "$log" | tail -n 1
+  grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)" "$log"
+}
+
+# The run before the ECO gives revision B's timing and electrical figures on revision A's database.
+# Its other checks would repeat revision A's, and frozen would compare the database with itself.
+before_checks=parasitics,corners,slack,electrical,clocks
+
 # Revision A's sign-off and revision B's limits on revision A's database (before the ECO) start side by
 # side as soon as revision A is routed; revision B's ECO runs meanwhile, and its sign-off starts once the
 # run before the ECO has ended. At most two sign-off runs share the machine: three together with other
 # work ran out of memory in run r9.
 signoff run signoff/rfi_engine.toml -D layout="$flow" -j "$jobs" "${record[@]}" > build/signoff/rfi_engine.log 2>&1 &
 run_a=$!
-signoff run signoff/rfi_engine_revb.toml -D layout="$flow" -D revision_a="$flow" -j "$jobs" "${record[@]}" --out build/signoff/rfi_engine_revb_before \
-  > build/signoff/rfi_engine_revb_before.log 2>&1 &
+signoff run signoff/rfi_engine_revb.toml -D layout="$flow" -D revision_a="$flow" -D stage=_before --only "$before_checks" \
+  -j "$jobs" "${record[@]}" --out build/signoff/rfi_engine_revb_before > build/signoff/rfi_engine_revb_before.log 2>&1 &
 run_before=$!
 
 # Revision B's ECO on revision A's routed database
@@ -71,7 +82,7 @@ run_b=$!
 # Collect the sign-off verdicts
 wait "$run_a"
 check signoff-revision-a verdict build/signoff/rfi_engine.log
-check signoff-revision-b-before verdict build/signoff/rfi_engine_revb_before.log
+check signoff-revision-b-before verdict_partial build/signoff/rfi_engine_revb_before.log
 wait "$run_b"
 check signoff-revision-b verdict build/signoff/rfi_engine_revb.log
 

@@ -1,10 +1,13 @@
 include = ["signoff/rfi_engine_revb.limits.toml", "signoff/rfi_engine_common.toml"]
+name = "rfi_engine_revb$stage"
 
-# The revision B database and revision A's build folder; -D layout=build/flow judges revision A's
-# database against revision B's limits
+# The revision B database and revision A's build folder. With -D layout=build/flow -D stage=_before,
+# revision A's database is judged against revision B's limits under a name of its own, so that its
+# pending rows and records stay apart from revision B's.
 [vars]
 layout = "build/revb"
 revision_a = "build/flow"
+stage = ""
 
 [files]
 synth = "$revision_a/synth.v"
