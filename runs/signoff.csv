@@ -14,16 +14,19 @@ rfi_engine,synth_cells,94521
 rfi_engine,timed_endpoints,45706
 rfi_engine,wire_length_um,5.39884e+06
 rfi_engine_revb,bench_update_cycles,45308
-rfi_engine_revb,cell_area_um2,1.5762e+06
+rfi_engine_revb,cell_area_um2,1.57621e+06
 rfi_engine_revb,core_area_um2,5.80353e+06
 rfi_engine_revb,die_area_um2,5.91063e+06
 rfi_engine_revb,excepted_endpoints,66
 rfi_engine_revb,exceptions,16
-rfi_engine_revb,hold_slack_ns,0.012194
+rfi_engine_revb,hold_slack_ns,0.016166
 rfi_engine_revb,max_delays_ns,7
 rfi_engine_revb,period_ns,7.352
 rfi_engine_revb,power_mw,142.991
 rfi_engine_revb,setup_slack_ns,-0.049056
 rfi_engine_revb,synth_cells,94521
 rfi_engine_revb,timed_endpoints,45706
-rfi_engine_revb,wire_length_um,5.40973e+06
+rfi_engine_revb,wire_length_um,5.40974e+06
+rfi_engine_revb_before,hold_slack_ns,0.032308
+rfi_engine_revb_before,period_ns,7.352
+rfi_engine_revb_before,setup_slack_ns,-0.244263
