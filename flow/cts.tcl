@@ -5,12 +5,24 @@ source flow/corners.tcl
 source flow/sdc_guard.tcl
 read_db $build/place.odb
 read_corners
-set_parasitics
+set_parasitics {slow fast}
 read_flow_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Count the edge-triggered clock pins of each domain, memories included, and the memory clock pins on a net
+proc count_clock_sinks {} {
+  set counts {}
+  foreach clock {clk bf_clk} {
+    dict set counts $clock [llength [all_registers -clock $clock -edge_triggered -clock_pins]]
+  }
+  dict set counts memory [llength [memory_clock_pins]]
+  return $counts
+}
+set sinks_before [count_clock_sinks]
+puts "cts: clock sinks before the tree $sinks_before"
 
 # Take the memory clock pins off their nets, so that the tree builder balances registers only
 set memory_pins {}
@@ -28,11 +40,235 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins held back"
 
+# Split a list of {x y iterm} sinks into count groups.
+# Cut through a memory that crosses the group where the halves stay within 1:3, because a tree net
+# across a memory detours round its end (about 700 um in trial t1). Otherwise cut the longer side at the median.
+proc bisect_sinks {sinks count} {
+  global memory_boxes
+  if {$count <= 1 || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set low [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]]
+  set high [list [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  set total [llength $sinks]
+
+  # Look for a memory across the group
+  set best_axis -1
+  set best_error 0.25
+  foreach box $memory_boxes {
+    foreach axis {0 1} {
+      set across [expr {1 - $axis}]
+      set overlap [expr {min([lindex $box [expr {$across + 2}]], [lindex $high $across]) - \
+        max([lindex $box $across], [lindex $low $across])}]
+      set centre [expr {([lindex $box $axis] + [lindex $box [expr {$axis + 2}]]) / 2}]
+      if {3 * $overlap < [lindex $high $across] - [lindex $low $across] || $centre <= [lindex $low $axis] || \
+        $centre >= [lindex $high $axis]} {
+        continue
+      }
+      set below [tcl::mathop::+ {*}[lmap sink $sinks {expr {[lindex $sink $axis] < $centre}}]]
+      set error [expr {abs(double($below) / $total - 0.5)}]
+      if {$error < $best_error} {
+        set best_axis $axis
+        set best_error $error
+        set best_below $below
+      }
+    }
+  }
+
+  if {$best_axis >= 0} {
+    set sorted [lsort -integer -index $best_axis $sinks]
+    set cut $best_below
+    set low_count [expr {max(1, min($count - 1, round(double($count) * $cut / $total)))}]
+  } else {
+    set width [expr {[lindex $high 0] - [lindex $low 0]}]
+    set height [expr {[lindex $high 1] - [lindex $low 1]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set low_count [expr {$count / 2}]
+    set cut [expr {round($total * double($low_count) / $count)}]
+  }
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
+    [bisect_sinks [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+}
+
+# Give each group of a clock gate's sinks its own copy of the gate, placed amid the group.
+# The first group keeps the original gate and net. Returns the new nets.
+proc clone_clock_gate {name count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gate [$block findInst $name]
+  set master [$gate getMaster]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set groups [bisect_sinks $sinks $count]
+  set nets {}
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+
+    # Put the gate on the sink nearest the group's centre, because the centre itself can lie on a memory
+    set nearest [lindex [lsort -integer -index 3 [lmap sink $group \
+      {list {*}[lrange $sink 0 1] {} [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]}]] 0]
+    lassign $nearest x y
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $master ${name}_clone_$index]
+      [$gate getModule] addInst $copy
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+      $net setSigType [$output getSigType]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend nets $net
+    }
+    $copy setOrient R0
+    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %s group %d, %d sinks, gate at (%.0f, %.0f) um" $name $index [llength $group] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
+  }
+  return $nets
+}
+
+# Clone the large clock gates
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set gate_groups {u_jacobi/u_cg/u_cell 8 u_wproj/u_gate/u_cell 4 u_proj/u_gate/u_cell 4}
+set clone_nets {}
+foreach {name count} $gate_groups {
+  set gate [$block findInst $name]
+  dict set clone_nets [[[$gate findITerm GCLK] getNet] getName] [clone_clock_gate $name $count]
+}
+
+# Check that every copy shares its original's inputs
+foreach {name count} $gate_groups {
+  set gate [$block findInst $name]
+  for {set index 1} {$index < $count} {incr index} {
+    set copy [$block findInst ${name}_clone_$index]
+    foreach pin {CLK GATE SCE} {
+      if {[[$copy findITerm $pin] getNet] ne [[$gate findITerm $pin] getNet]} {
+        error "cts: [$copy getName]/$pin is not on the original's net"
+      }
+    }
+  }
+}
+
+# Put the ungated registers of each channel between two memories behind a buffer of their own.
+# The register tree otherwise runs leaf nets across the memories, which the router takes round their ends
+# (clknet_7_60__leaf_clk_regs in trial t4, 0.21 ns of wire). The tree builder treats these buffers as it treats
+# the clock gates, so each channel gets a tree that stays inside it.
+set clock_net [$block findNet clk]
+set channels {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] ok x y
+  set below -1
+  set above -1
+  set index 0
+  foreach box $memory_boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$x >= $box_left && $x <= $box_right} {
+      if {$box_top <= $y && ($below < 0 || $box_top > [lindex $memory_boxes $below 3])} {
+        set below $index
+      }
+      if {$box_bottom >= $y && ($above < 0 || $box_bottom < [lindex $memory_boxes $above 1])} {
+        set above $index
+      }
+    }
+    incr index
+  }
+  if {$below >= 0 && $above >= 0} {
+    dict lappend channels "$below $above" [list $x $y $iterm]
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set index 0
+dict for {channel group} $channels {
+  if {[llength $group] < 16} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+  lassign [lindex [lsort -integer -index 3 [lmap sink $group \
+    {list {*}[lrange $sink 0 1] {} [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]}]] 0] x y
+  set buffer [odb::dbInst_create $block $buffer_master clock_channel_buffer_$index]
+  set net [odb::dbNet_create $block clock_channel_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $net
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: channel %d, %d registers, buffer at (%.0f, %.0f) um" $index [llength $group] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr index
+}
+
+# Power and legalize the copies and the channel buffers
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Build the trees with at most 8 sinks a leaf, the kit's fanout limit.
 # Buffers stand 450 um apart on the trunks, because at 100 um the tree took 17 levels and 3 ns.
+# Clock gates are grouped within 250 um, because the default of 1,569 um left gates up to 1,100 um from
+# their tree buffer in trial t2, on wires that the router took round the memories.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 250 \
   -distance_between_buffers 450 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+
+# Move each gate's first tree buffer beside the gate, so that the gate's weak output drives no long wire.
+# In trial t2 u_wproj's gate stood 176 um from its first buffer and took 0.70 ns at 0.82 ns slew.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set buffer [lindex $loads 0]
+  lassign [$inst getLocation] x y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($x - $buffer_x) + abs($y - $buffer_y) > 40 * $dbu} {
+    puts [format "cts: moved %s %.0f um to its gate" [$buffer getName] \
+      [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]]
+    $buffer setLocation $x $y
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -100,6 +336,11 @@ foreach entry $memory_pins {
   lassign [slow_arrival [[lindex [$root getITerms] 0] getName /]] clock
   set target [expr {[mean_clock_arrival $clock slow] * 1e-9 - $memory_lead}]
   set candidates [tree_nets $root]
+  if {[dict exists $clone_nets [$root getName]]} {
+    foreach net [dict get $clone_nets [$root getName]] {
+      lappend candidates {*}[tree_nets $net]
+    }
+  }
   lassign [$iterm getAvgXY] ok x y
   set choice [pick_net $candidates $target 0.3e-9 $x $y]
   lappend hung [list $iterm $candidates $target $x $y $choice]
@@ -240,5 +481,12 @@ set handle [open $reports/cts_hold.txt w]
 puts $handle "hold cells $hold_cells, [format %.0f $hold_area] um2, [format %.2f [expr {100.0 * $hold_area / $cell_area}]]% of cell area"
 close $handle
 puts "cts: [exec cat $reports/cts_hold.txt]"
+
+# Check that every sink kept its clock
+set sinks_after [count_clock_sinks]
+puts "cts: clock sinks after the tree $sinks_after"
+if {$sinks_after ne $sinks_before} {
+  error "cts: clock sinks changed from $sinks_before to $sinks_after"
+}
 
 write_db $build/cts.odb

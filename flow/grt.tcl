@@ -6,7 +6,7 @@ source flow/sdc_guard.tcl
 source flow/routing.tcl
 read_db $build/cts.odb
 read_corners
-set_parasitics
+set_parasitics {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
 set_dont_use $dont_use

@@ -24,19 +24,38 @@ proc read_libs {} {
   }
 }
 
-# Set layer parasitics from the kit's LibreLane set-up
-proc set_parasitics {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  # Take the cut resistance from the technology LEF (20 ohm), as extraction does, in place of the set-up's 2 ohm
-  set_layer_rc -via Via1 -resistance 20.0E-3
-  set_layer_rc -via Via2 -resistance 20.0E-3
-  set_layer_rc -via Via3 -resistance 20.0E-3
-  set_layer_rc -via Via4 -resistance 20.0E-3
-  set_layer_rc -via TopVia1 -resistance 4.0E-3
-  set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
-  set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+# Scale wire capacitance at the slow and fast corners as sign-off does. The kit's extraction rules are
+# nominal, and sign-off takes maximum and minimum capacitance as 1.12 and 0.88 times theirs. With nominal
+# capacitance, run r11's routed setup read +0.011 ns in the flow and -0.244 ns at sign-off.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# Set layer parasitics from the kit's LibreLane set-up, nominal or for each corner
+proc set_parasitics {{corners {}}} {
+  global capacitance_scale
+  set layers {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+  }
+  set scales {{} 1.0}
+  if {[llength $corners] > 0} {
+    set scales {}
+    foreach corner $corners {
+      lappend scales [list -corner $corner] [dict get $capacitance_scale $corner]
+    }
+  }
+  foreach {option scale} $scales {
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc {*}$option -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    # Take the cut resistance from the technology LEF (20 ohm), as extraction does, in place of the set-up's 2 ohm
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc {*}$option -via $via -resistance 20.0E-3
+    }
+    set_layer_rc {*}$option -via TopVia1 -resistance 4.0E-3
+    set_wire_rc {*}$option -signal -layers {Metal2 Metal3 Metal4 Metal5}
+    set_wire_rc {*}$option -clock -layers {Metal3 Metal4 Metal5}
+  }
 }

@@ -12,7 +12,7 @@ if {![info exists ::env(REVISION)] || $::env(REVISION) ne "B"} {
 }
 read_db $::env(REVB_START)
 read_corners
-set_parasitics
+set_parasitics {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]

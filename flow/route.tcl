@@ -4,7 +4,7 @@ source flow/load.tcl
 source flow/corners.tcl
 read_db $build/grt.odb
 read_corners
-set_parasitics
+set_parasitics {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} {
   error "route: grt.odb holds no global routes"

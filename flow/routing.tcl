@@ -11,10 +11,17 @@ proc set_layer_adjustments {} {
   set_global_routing_layer_adjustment Metal5 0.1
 }
 
-# Read the extracted parasitics into both corners
+# Read the extracted parasitics into both corners, with each corner's capacitance scale in its copy's unit
 proc read_extracted {spef} {
+  global capacitance_scale
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    set copy [file join $::build [file tail $spef].$corner]
+    set scale [dict get $capacitance_scale $corner]
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy}]} {
+      error "read_extracted: $spef has no capacitance unit of 1 PF to scale"
+    }
+    read_spef -corner $corner $copy
   }
 }
 

@@ -139,9 +139,28 @@ measured because the run stopped before that stage.
      - not recorded
      - not reached
      - no change kept
+   * - r11
+     - commit 05812d6, clean checkout (98c6859 for the sign-off)
+     - ``make signoff``: every stage, revision B's ECO, hand-off views, sign-off of both revisions
+     - -0.244 routed, sign-off extraction; revision B -0.049
+     - -0.445 routed, sign-off extraction
+     - +0.052 fast, sign-off extraction; revision B +0.016
+     - 0
+     - 0 router, 0 antenna violations in both revisions; DRC main rules and LVS pass
+     - 108,084 cells, 51.0%; revision B 108,542
+   * - r12
+     - r11's placement, cloned clock gates and channel buffers, capacitance scaled by corner
+     - routed ECO, fill and GDS; timing checks of sign-off only
+     - +0.006 routed, sign-off extraction (timing checks only)
+     - 0
+     - +0.052 fast, sign-off extraction
+     - 0
+     - 0 router, 0 antenna violations
+     - 107,800 cells, 50.9%
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
 ``signoff_r1.rst`` (the whole sign-off of r1), ``signoff_r6.rst`` (the whole sign-off of r6),
 ``r7_eco.rst`` (r7 and its two ECOs), ``r8_clock_buffers.rst`` (r8), ``signoff_r9.rst`` (r9, the
-whole pass) and ``r10_tree_options.rst`` (r10).
+whole pass), ``r10_tree_options.rst`` (r10), ``signoff_r11.rst`` (r11, the whole pass with the
+sign-off runs side by side) and ``r12_clock_tree.rst`` (r12 and the tree trials before it).
