@@ -142,7 +142,8 @@ free so that the shift paths get hold repair; sign-off holds it by case analysis
 functional mode. The ``clk`` skew is still over 0.6 ns. Its latest registers are those left in
 the die-wide register tree, and its earliest are the channel groups near the root.
 
-Not run on r12: the other sign-off checks (DRC, LVS, equivalence, the gate simulation and the
-rest), revision B's ECO, the hand-off views and the own checks other than the clock check. The
-cloned gates and channel buffers add clock cells that the equivalence and crossings checks have
-not yet seen. The 59 ports without a buffer are as in run r11.
+``--only equiv,structure,crossings,antenna`` on the same database passed all four checks, so
+the cloned gates are proved as enables of their originals and the crossings keep their
+schemes. Not run on r12: the other sign-off checks (DRC, LVS, the gate simulation and the
+rest), revision B's ECO, the hand-off views and the own checks other than the clock check.
+The 59 ports without a buffer are as in run r11.
