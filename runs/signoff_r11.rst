@@ -5,8 +5,8 @@ Run r11 is ``RECORD=1 make signoff`` (8 threads) on a fresh checkout of commit 0
 empty build folder. The checkout was moved forward twice while it ran, to commit 8dbf36b (the
 lockstep check) before the sign-off step and to 98c6859 (revision B's pending rows and the name
 of its run before the ECO) before revision B's sign-off. Neither changes an input of a flow
-stage, and no stage ran again. scripts/signoff.sh now starts revision A's sign-off as soon as revision A is routed and
-builds revision B's ECO while it runs. Every flow stage gave run r9's figures exactly, and the
+stage, and no stage ran again. scripts/signoff.sh now starts revision A's sign-off as soon as
+revision A is routed and builds revision B's ECO while it runs. Every flow stage gave run r9's figures exactly, and the
 routed picture is the same file as r9's (runs/r9_routed.png). The flow stages took 1 h 50 min
 to GDS (placement 310 s, tree 251 s, global route 561 s, detailed route 2,155 s, routed ECO
 2,338 s), revision B's ECO 57 min, and revision A's sign-off 1 h 30 min.
@@ -37,8 +37,9 @@ Setup at sign-off against the flow
 ----------------------------------
 
 The flow's final report gives the same path +0.011 ns. Sign-off's parasitics check extracts
-with the same OpenRCX rules as flow/extract.tcl, and its SPEF differs from the flow's only in
-its header:
+with the same OpenRCX rules as flow/extract.tcl. Its SPEF header differs from the flow's in
+the date, the divider and the capacitance unit, and the first net's values are the same in
+both (the rest of the files was not compared):
 
 .. code-block:: text
 
@@ -49,7 +50,7 @@ The corners check says why: ``IHP_rcx_patterns.rules is nominal only: max and mi
 capacitance times 1.12 and 0.88``. The flow repairs setup against nominal capacitance at the
 slow corner and hold against nominal capacitance at the fast corner, so it is optimistic at
 both. The path above carries about 2 ns of wire-loaded buffer delay, and 12% more capacitance
-accounts for the 0.255 ns between the two figures. Run r12 (runs/r12_clock_tree.rst) takes the
+on it is consistent with the 0.255 ns between the two figures. Run r12 (runs/r12_clock_tree.rst) takes the
 same scale into the flow.
 
 The rtl check
@@ -69,10 +70,12 @@ These are registers that synthesis merged with registers of equal value. rtl/wei
 gives ``mul_a[32*r + 16 +: 16]`` the value of ``mul_a[32*r +: 16]``, and in the netlist
 ``mul_a[16]`` is a buffer of the flop ``mul_a[0]$_DFF_PN0_``. ``u_ingress.win_data[3]`` is a
 buffer of ``rd_addr[3]`` in the same way. The check compares each register's next state from
-matching start states, where an unpaired register is free, so every register and SRAM address
-that reads one of them differs in some start state that the design never reaches. The 785
-registers are such readers (the rotator's multiplier operands, the Jacobi V queue, the
-rotator's lane control and the loader count ``in_flight``). Listing the 236 registers under
+matching start states, where an unpaired register is free. A register that reads one can then
+differ in a start state where the merged register and its twin disagree, which the design never
+reaches, since both always take the same value. The differing registers named in the report's
+points file lie downstream of the merged ones (the rotator's multiplier operands, the Jacobi V
+queue, the rotator's lane control and the controller's count of pairs in the rotator,
+``in_flight``). Not every one of the 785 was traced. Listing the 236 registers under
 ``[[retimed]]`` left both figures unchanged. The help of the command says that merged registers
 are handled, so the pending row gives the item as the tool's.
 
