@@ -72,10 +72,10 @@ gives ``mul_a[32*r + 16 +: 16]`` the value of ``mul_a[32*r +: 16]``, and in the 
 buffer of ``rd_addr[3]`` in the same way. The check compares each register's next state from
 matching start states, where an unpaired register is free. A register that reads one can then
 differ in a start state where the merged register and its twin disagree, which the design never
-reaches, since both always take the same value. The differing registers named in the report's
-points file lie downstream of the merged ones (the rotator's multiplier operands, the Jacobi V
-queue, the rotator's lane control and the controller's count of pairs in the rotator,
-``in_flight``). Not every one of the 785 was traced. Listing the 236 registers under
+reaches, since both always take the same value. The differing registers in the points file
+are the rotator's multiplier operands, the Jacobi V queue, the rotator's lane control and the
+controller's count of pairs in the rotator (``in_flight``). That the operands read the merged
+``mul_a`` bits was read from the RTL; the paths to the other registers were not traced. Listing the 236 registers under
 ``[[retimed]]`` left both figures unchanged. The help of the command says that merged registers
 are handled, so the pending row gives the item as the tool's.
 
