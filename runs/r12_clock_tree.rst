@@ -144,6 +144,11 @@ the die-wide register tree, and its earliest are the channel groups near the roo
 
 ``--only equiv,structure,crossings,antenna`` on the same database passed all four checks, so
 the cloned gates are proved as enables of their originals and the crossings keep their
-schemes. Not run on r12: the other sign-off checks (DRC, LVS, the gate simulation and the
-rest), revision B's ECO, the hand-off views and the own checks other than the clock check.
+schemes. ``--only gatesim,placement,macros,grid,routing`` passed placement, grid, routing and
+macros. Its gate simulation was stopped after 56 minutes, with no verdict: by then 16 runs of
+the final netlist (bf_stop, both reset runs and workload, each from three random starts and
+from all ones) had printed BENCH PASS and none had failed, and the length, weights and stream
+runs and the synthesized netlist's runs had not finished. Not run on r12: DRC, LVS, power, IR
+drop, the rest of the gate simulation, revision B's ECO, the hand-off views and the own checks
+other than the clock check.
 The 59 ports without a buffer are as in run r11.
