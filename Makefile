@@ -56,7 +56,7 @@ $(STAMPS)/place: FORCE
 	@python3 flow/stamp.py $@ flow/place.tcl flow/sdc_guard.tcl flow/stitch.tcl flow/check_supply.tcl flow/picture.py $(SDC) $(COMMON)
 
 $(STAMPS)/cts: FORCE
-	@python3 flow/stamp.py $@ flow/cts.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+	@python3 flow/stamp.py $@ flow/cts.tcl flow/clock_distribution.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(STAMPS)/grt: FORCE
 	@python3 flow/stamp.py $@ flow/grt.tcl flow/routing.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
@@ -222,6 +222,16 @@ ci-flow: place check-constraints check-floorplan flow-faults
 
 flow-faults: $(FLOW_BUILD)/place.odb
 	bash flow/faults.sh
+
+# The clock check on a database whose memory clock feed is moved off its tree, and a picture of the
+# distribution's global routes
+.PHONY: clock-faults clock-picture
+
+clock-faults: $(FLOW_BUILD)/grt.odb
+	bash flow/clock_faults.sh
+
+clock-picture: $(FLOW_BUILD)/grt.odb
+	PICTURE_DB=$(FLOW_BUILD)/grt.odb PICTURE_PNG=$(FLOW_BUILD)/reports/clock_distribution.png $(OPENROAD) flow/clock_picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -162,8 +162,10 @@ review of the outline and the clock distribution after the first full pass.
        columns, the areas above ``u_ram_a`` and below ``u_ram_v``, above ``u_ram_p0`` and
        below ``u_ram_win``, and each channel. Every register and clock gate copy belongs to
        the region where it is placed.
-     - Not covered yet. The distribution is not in the committed flow, and run r13 still
-       shows the die-wide tree (0.883 ns of skew).
+     - ``flow/clock_distribution.tcl`` cuts the core into 31 regions with a driver each.
+       Run k9 at global route: ``clk`` 2.44 to 2.89 ns, 0.45 ns of skew, by
+       ``scripts/check_clocks.tcl``, against r17's die-wide tree at 1.91 to 3.28 ns. Not
+       yet through detailed routing and sign-off.
    * - 19
      - A serial trunk from the west ``clk`` pin reaches the lane channels about 0.9 ns
        before the east column, ahead of any local tree, which alone uses up the skew
@@ -172,4 +174,7 @@ review of the outline and the clock distribution after the first full pass.
      - A buffered trunk from the pin to a spine at the die centre feeds each region's driver
        through branches of equal delay, and near branches are padded, so that the drivers'
        arrivals agree within about 0.15 ns.
-     - Not covered yet, as row 18.
+     - Partly. The trunk, spine and padded branches are in ``flow/clock_distribution.tcl``.
+       In run k9 the region drivers arrive at 1.47 to 1.77 ns at global route, 0.3 ns
+       apart against about 0.15 ns, because the pads are sized on the placement's
+       estimate.

@@ -379,6 +379,94 @@ Clock gates cover the Jacobi engine, the angle unit, the rotator, the projector,
 projection and the vector buffers, which are idle for part of each integration. The
 accumulator lanes run ungated.
 
+Clock distribution
+------------------
+
+``clk`` enters at the west edge and reaches its registers through a distribution that the
+flow draws from the floorplan (``flow/clock_distribution.tcl``), with trees that the tree
+builder builds below it. The macros block Metal2 and most of Metal4, so a clock wire drawn
+upright across a memory column is routed round the column's end. The distribution therefore
+runs upright only in the strips between columns or inside a region, and crosses the columns
+on Metal5.
+
+The core is cut into regions, found from the macros' positions each time the flow runs:
+
+* the west strip and each gap between macro columns, in halves above and below the core's
+  mid-height, and cut again into parts no taller than 500 um,
+* each band of a column below, between and above its macros (two macros less than 30 um
+  apart have no band between them), where a sink beside a narrower macro belongs to the
+  nearest band of its column,
+* any of these cut again across its longer side while it holds more than 600 registers.
+
+Every register and every copy of a clock gate is driven from the region where it is placed.
+A gate gets a copy in each region that holds its registers, so no gated tree crosses a
+column. A gate whose clock also reaches memories keeps the original for the memories alone,
+because sign-off's equivalence check pairs a memory clock pin only with the original gate.
+
+The trunk runs from the ``clk`` pin along its row to the gap west of the Jacobi column, down
+that gap to mid-height and east to the core's centre, with a buffer at the pin and buffers
+at most 700 um apart. At the centre the spine's root drives spine buffers, each of which
+feeds up to seven branches. A branch runs along mid-height to its strip, up or down the strip
+to its region's height and across to the region's driver. The upright runs that share a
+strip are spread evenly across its width, one per branch. Every branch has the same number
+of buffers, spaced at most 700 um apart across and 450 um upright, and a branch near the
+centre, whose stages drive shorter wires, is padded with buffers until its driver's arrival
+is within 0.1 ns of the latest at placement.
+
+A region's driver feeds a tap buffer for the region's ungated registers and the region's
+gate copies, through feed buffers of up to eight gates where the driver would otherwise have
+more than eight loads. The tree builder builds only the trees below the taps and gates. Each
+tree's mean arrival is then padded, at the input of its tap or gate, up to the slowest
+tree's, with pads of about 0.12 ns.
+
+Each memory clock pin hangs on a buffer at the pin, fed by a buffer at the driver of the
+tree net in its own region whose arrival puts the pin 0.3 ns ahead of the register mean.
+A gated memory hangs the same way on its original gate and a buffer beside the gate.
+``scripts/check_clocks.tcl`` holds every lead within 0.15 ns of the plan. That is the
+spread allowed between region drivers, a quarter of the skew budget, since a memory's feed
+hangs on the same distribution as the registers and cannot be timed more closely than the
+drivers agree. Within it a memory is clocked 0.15 to 0.45 ns before the register mean:
+always ahead of the mean by more than revision B's 60 ps hold uncertainty, and never taking
+more than 0.45 ns from the paths into the memory.
+
+The insertion delay adds up as follows at the slow corner, from run k8's placed tree. Run k9
+repeated k8's tree stage in every figure of the stage's clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14
+
+   * - stage
+     - cells
+     - delay (ns)
+   * - pin and trunk, 1,730 um
+     - 4 buffers
+     - 0.69
+   * - spine
+     - 1 buffer
+     - 0.14
+   * - branch, 1,100 to 2,100 um
+     - 3 buffers, pads on the near branches
+     - 0.64
+   * - region driver
+     - 1 buffer
+     - 0.13
+   * - tap or gate, pads and tree
+     - 4 to 7 cells
+     - 0.78 (mean)
+   * - register mean
+     -
+     - 2.38
+
+In run k9 the latest register arrived at 2.51 ns after the tree and 2.72 ns at global route,
+against 3.0 ns, with 0.31 and 0.43 ns of skew against 0.6 ns, by the flow's own report.
+``scripts/check_clocks.tcl``, which scales wire capacitance as sign-off does, read 2.44 to
+2.89 ns (0.45 ns of skew) on k9's global route, with the region drivers at 1.47 to 1.77 ns.
+The tree builder's own tree over the whole die, in run r17, read 1.91 to 3.28 ns at global
+route by the flow's report. The upright limit of 450 um costs a
+fourth branch stage of about 0.13 ns, and the pads bring every tree to the slowest one,
+whose own tree takes about 0.85 ns. ``bf_clk`` keeps the tree builder's tree from its pin.
+
 Floorplan
 ---------
 

@@ -33,209 +33,33 @@ foreach inst [$block getInsts] {
   foreach name {A_CLK B_CLK} {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend memory_pins [list $iterm [$iterm getNet]]
+      set clock [get_name [lindex [get_property [sta::find_pin [$iterm getName /]] clocks] 0]]
+      lappend memory_pins [list $iterm [$iterm getNet] $clock]
       $iterm disconnect
     }
   }
 }
 puts "cts: [llength $memory_pins] memory clock pins held back"
 
-# Split a list of {x y iterm} sinks into count groups.
-# Cut through a memory that crosses the group where the halves stay within 1:3, because a tree net
-# across a memory detours round its end (about 700 um in trial t1). Otherwise cut the longer side at the median.
-proc bisect_sinks {sinks count} {
-  global memory_boxes
-  if {$count <= 1 || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
-  set low [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys]]
-  set high [list [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-  set total [llength $sinks]
-
-  # Look for a memory across the group
-  set best_axis -1
-  set best_error 0.25
-  foreach box $memory_boxes {
-    foreach axis {0 1} {
-      set across [expr {1 - $axis}]
-      set overlap [expr {min([lindex $box [expr {$across + 2}]], [lindex $high $across]) - \
-        max([lindex $box $across], [lindex $low $across])}]
-      set centre [expr {([lindex $box $axis] + [lindex $box [expr {$axis + 2}]]) / 2}]
-      if {3 * $overlap < [lindex $high $across] - [lindex $low $across] || $centre <= [lindex $low $axis] || \
-        $centre >= [lindex $high $axis]} {
-        continue
-      }
-      set below [tcl::mathop::+ {*}[lmap sink $sinks {expr {[lindex $sink $axis] < $centre}}]]
-      set error [expr {abs(double($below) / $total - 0.5)}]
-      if {$error < $best_error} {
-        set best_axis $axis
-        set best_error $error
-        set best_below $below
-      }
-    }
-  }
-
-  if {$best_axis >= 0} {
-    set sorted [lsort -integer -index $best_axis $sinks]
-    set cut $best_below
-    set low_count [expr {max(1, min($count - 1, round(double($count) * $cut / $total)))}]
-  } else {
-    set width [expr {[lindex $high 0] - [lindex $low 0]}]
-    set height [expr {[lindex $high 1] - [lindex $low 1]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-    set low_count [expr {$count / 2}]
-    set cut [expr {round($total * double($low_count) / $count)}]
-  }
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $low_count] \
-    [bisect_sinks [lrange $sorted $cut end] [expr {$count - $low_count}]]]
+# Return the clock at a pin or port and its arrival there at the slow corner, in seconds
+proc slow_arrival {name} {
+  sta::worst_slack_cmd max
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+  set clock [lindex [dict keys $arrival] 0]
+  return [list $clock [dict get $arrival $clock slow]]
 }
 
-# Give each group of a clock gate's sinks its own copy of the gate, placed amid the group.
-# The first group keeps the original gate and net.
-proc clone_clock_gate {name count} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set gate [$block findInst $name]
-  set master [$gate getMaster]
-  set output [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] ok x y
-      lappend sinks [list $x $y $iterm]
-    }
-  }
-  set groups [bisect_sinks $sinks $count]
-  set index 0
-  foreach group $groups {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+# Cut the core into regions, give each region a driver and a copy of every clock gate that it needs, and
+# feed the drivers from the clk pin through a trunk, a spine at the centre and branches of equal delay
+source flow/clock_distribution.tcl
 
-    # Put the gate on the sink nearest the group's centre, because the centre itself can lie on a memory
-    set nearest [lindex [lsort -integer -index 3 [lmap sink $group \
-      {list {*}[lrange $sink 0 1] {} [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]}]] 0]
-    lassign $nearest x y
-    if {$index == 0} {
-      set copy $gate
-    } else {
-      set copy [odb::dbInst_create $block $master ${name}_clone_$index]
-      [$gate getModule] addInst $copy
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
-      $net setSigType [$output getSigType]
-      [$copy findITerm GCLK] connect $net
-      foreach sink $group {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    $copy setOrient R0
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $copy setPlacementStatus PLACED
-    puts [format "cts: %s group %d, %d sinks, gate at (%.0f, %.0f) um" $name $index [llength $group] \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr index
-  }
-}
-
-# Clone the large clock gates
-set memory_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set gate_groups {u_jacobi/u_cg/u_cell 8 u_wproj/u_gate/u_cell 4 u_proj/u_gate/u_cell 4}
-foreach {name count} $gate_groups {
-  clone_clock_gate $name $count
-}
-
-# Check that every copy shares its original's inputs
-foreach {name count} $gate_groups {
-  set gate [$block findInst $name]
-  for {set index 1} {$index < $count} {incr index} {
-    set copy [$block findInst ${name}_clone_$index]
-    foreach pin {CLK GATE SCE} {
-      if {[[$copy findITerm $pin] getNet] ne [[$gate findITerm $pin] getNet]} {
-        error "cts: [$copy getName]/$pin is not on the original's net"
-      }
-    }
-  }
-}
-
-# Put the ungated registers of each channel between two memories behind a buffer of their own.
-# The register tree otherwise runs leaf nets across the memories, which the router takes round their ends
-# (clknet_7_60__leaf_clk_regs in trial t4, 0.21 ns of wire). The tree builder treats these buffers as it treats
-# the clock gates, so each channel gets a tree that stays inside it.
-set clock_net [$block findNet clk]
-set channels {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal] || [string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] ok x y
-  set below -1
-  set above -1
-  set index 0
-  foreach box $memory_boxes {
-    lassign $box box_left box_bottom box_right box_top
-    if {$x >= $box_left && $x <= $box_right} {
-      if {$box_top <= $y && ($below < 0 || $box_top > [lindex $memory_boxes $below 3])} {
-        set below $index
-      }
-      if {$box_bottom >= $y && ($above < 0 || $box_bottom < [lindex $memory_boxes $above 1])} {
-        set above $index
-      }
-    }
-    incr index
-  }
-  if {$below >= 0 && $above >= 0} {
-    dict lappend channels "$below $above" [list $x $y $iterm]
-  }
-}
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set index 0
-dict for {channel group} $channels {
-  if {[llength $group] < 16} {
-    continue
-  }
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-  lassign [lindex [lsort -integer -index 3 [lmap sink $group \
-    {list {*}[lrange $sink 0 1] {} [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]}]] 0] x y
-  set buffer [odb::dbInst_create $block $buffer_master clock_channel_buffer_$index]
-  set net [odb::dbNet_create $block clock_channel_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm X] connect $net
-  foreach sink $group {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: channel %d, %d registers, buffer at (%.0f, %.0f) um" $index [llength $group] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  incr index
-}
-
-# Power and legalize the copies and the channel buffers
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# Build the trees with at most 8 sinks a leaf, the kit's fanout limit.
+# Build the trees below the taps and gates, with at most 8 sinks a leaf, the kit's fanout limit, and bf_clk's.
 # Buffers stand 450 um apart on the trunks, because at 100 um the tree took 17 levels and 3 ns.
 # Clock gates are grouped within 250 um, because the default of 1,569 um left gates up to 1,100 um from
 # their tree buffer in trial t2, on wires that the router took round the memories.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+set tree_nets [concat $tap_nets [lmap gate $gates {[$gate findITerm GCLK] getNet}] [concat {*}[dict values $copy_nets]]]
+clock_tree_synthesis -clk_nets "[join [lmap net $tree_nets {$net getName}]] bf_clk" \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -macro_clustering_max_diameter 250 \
   -distance_between_buffers 450 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -apply_ndr none -dont_use_dummy_load -repair_clock_nets
@@ -264,16 +88,142 @@ foreach inst [$block getInsts] {
     $buffer setLocation $x $y
   }
 }
+
+# Split clock nets over the kit's fanout limit of 8 into groups by position, each behind a buffer.
+# The tree builder left bf_clk's root with 32 loads, because its buffers stand far apart.
+proc split_clock_fanout {limit buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y [$iterm getName /]]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set sorted [lsort -integer -index 0 $loads]
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+      set group [lrange $sorted $start [expr {$start + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+      # Pass pin objects: a list of names doubles the escapes in tree cell names (STA-0363)
+      insert_buffer -buffer_cell $buffer -load_pins [lmap load $group {get_pins [lindex $load 2]}] \
+        -buffer_name clock_split_buffer_$count -net_name clock_split_net_$count -location [list $x $y]
+      incr count
+    }
+  }
+  return $count
+}
+puts "cts: [split_clock_fanout 8 sg13g2_buf_16] buffers split clock nets over fanout 8"
+
+# Legalize the trees
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Return the clock at a pin or port and its arrival there at the slow corner, in seconds
-proc slow_arrival {name} {
-  sta::worst_slack_cmd max
-  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
-  set clock [lindex [dict keys $arrival] 0]
-  return [list $clock [dict get $arrival $clock slow]]
+# Return the gates and taps that start the trees below a driver's net
+proc tree_roots {net} {
+  set roots {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match clock_region_tap_* [$inst getName]]} {
+        lappend roots $inst
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $roots
 }
+
+# Return the mean slow arrival at the register clock pins below a net, through buffers only
+proc mean_register_arrival {net} {
+  set sum 0.0
+  set count 0
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        set sum [expr {$sum + [lindex [slow_arrival [$iterm getName /]] 1]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Delay the faster trees, so that every tree's mean register arrival meets the slowest tree's.
+# The pads stand at the input of the gate or tap that starts a tree. Each pass adds the pads that the
+# shortfall calls for at the pad delay seen so far, overshooting by at most a quarter of a pad, so that
+# the slowest tree stays the latest.
+set tree_starts {}
+foreach driver $drivers {
+  if {$driver ne ""} {
+    foreach root [tree_roots [[[lindex $driver 2] findITerm X] getNet]] {
+      set output [expr {[string match sg13g2_slgcp* [[$root getMaster] getName]] ? "GCLK" : "X"}]
+      set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
+      lappend tree_starts [list $root $input [[$root findITerm $output] getNet]]
+    }
+  }
+}
+set pad_cell sg13g2_buf_4
+set pad_delay 0.12e-9
+set means [lmap start $tree_starts {mean_register_arrival [lindex $start 2]}]
+set slowest [tcl::mathfunc::max {*}$means]
+set pads 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set added {}
+  foreach start $tree_starts mean $means {
+    lassign $start root input
+    set count [expr {max(0, int(($slowest - $mean) / $pad_delay + 0.25))}]
+    lassign [$root getLocation] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $pad_cell -load_pins [get_pins [$root getName]/$input] -buffer_name clock_tree_pad_$pads \
+        -net_name clock_tree_pad_net_$pads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr pads
+    }
+    lappend added $count
+  }
+  if {[tcl::mathop::+ {*}$added] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set before $means
+  set means [lmap start $tree_starts {mean_register_arrival [lindex $start 2]}]
+  set gain 0.0
+  foreach old $before new $means count $added {
+    set gain [expr {$gain + $new - $old}]
+  }
+  set pad_delay [expr {max(0.05e-9, $gain / [tcl::mathop::+ {*}$added])}]
+  puts [format "cts: balance pass %d, %d pads of %.3f ns, trees %.3f to %.3f ns against %.3f ns" $pass \
+    [tcl::mathop::+ {*}$added] [expr {$pad_delay * 1e9}] [expr {[tcl::mathfunc::min {*}$means] * 1e9}] \
+    [expr {[tcl::mathfunc::max {*}$means] * 1e9}] [expr {$slowest * 1e9}]]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Return the tree nets below a net, each with the slow arrival at its driver and the driver's location
 proc tree_nets {root} {
@@ -318,56 +268,133 @@ proc pick_net {candidates target buffer_delay x y} {
   return $best
 }
 
-# Hang each memory clock pin on a pair of buffers, fed from the tree net whose arrival puts the pin
-# memory_lead ahead of its domain's register mean. The lead takes most of the macros' input hold away.
-# The feed buffer stands at the net's driver and the pin buffer at the macro pin. With one buffer at the
+# Return the tree nets that may feed a memory clock pin: the ungated nets below its region's driver for clk
+# and for a clock gated from clk, and the whole tree otherwise. Nets that already have 8 loads are left
+# out, so that the feed breaks no fanout limit.
+proc memory_candidates {root x y} {
+  global clock_net drivers
+  set start $root
+  if {$root eq $clock_net || [memory_gate $root] ne ""} {
+    set start [[[lindex $drivers [region_of $x $y] 2] findITerm X] getNet]
+  }
+  set candidates {}
+  foreach candidate [tree_nets $start] {
+    set loads 0
+    foreach iterm [[lindex $candidate 0] getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads < 8} {
+      lappend candidates $candidate
+    }
+  }
+  return $candidates
+}
+
+# Return the clock gate that drives a net, or an empty string
+proc memory_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
+# Group the memory clock pins into feeds: a pin on clk or bf_clk alone, and the pins on a clock gate's net
+# together, behind that original gate, which the distribution kept for them
+set feeds {}
+set gated {}
+set gated_clock {}
+foreach entry $memory_pins {
+  lassign $entry iterm root clock
+  set gate [memory_gate $root]
+  if {$gate eq ""} {
+    lappend feeds [list [list $iterm] $root $clock ""]
+  } else {
+    dict lappend gated $root $iterm
+    dict set gated_clock $root $clock
+  }
+}
+dict for {root pins} $gated {
+  lappend feeds [list $pins $root [dict get $gated_clock $root] [memory_gate $root]]
+}
+
+# Hang each feed on a feed buffer and a pin buffer at every pin, fed from the tree net whose arrival puts the
+# pins memory_lead ahead of their domain's register mean. The lead takes most of the macros' input hold away.
+# The feed buffer stands at the net's driver and the pin buffers at the macro pins. With one buffer at the
 # driver, its long wire gave 0.54 ns of slew at the fast corner against the macros' 0.38 ns limit, and
 # with one buffer at the pin, the long wire on the tree net delayed its registers by up to 1 ns.
+# A gated feed has its gate and a buffer beside it between the feed buffer and the pin buffers, amid its
+# pins. The gate must be the original: in run r13 sign-off's equiv check found no partner for a copy whose
+# tree clocked u_ram_a and u_ram_v, and failed their clock pins.
 set memory_lead 0.3e-9
 set memory_buffer sg13g2_buf_8
 set hung {}
-foreach entry $memory_pins {
-  lassign $entry iterm root
-  lassign [slow_arrival [[lindex [$root getITerms] 0] getName /]] clock
+foreach feed $feeds {
+  lassign $feed pins root clock gate
   set target [expr {[mean_clock_arrival $clock slow] * 1e-9 - $memory_lead}]
-  # Keep each memory on its own gate's tree, never a copy's. In run r13 sign-off's equiv check found no
-  # partner for u_jacobi/u_cg/u_cell_clone_2, whose tree clocked u_ram_a and u_ram_v, and failed their clock pins.
-  set candidates [tree_nets $root]
-  lassign [$iterm getAvgXY] ok x y
-  set choice [pick_net $candidates $target 0.3e-9 $x $y]
-  lappend hung [list $iterm $candidates $target $x $y $choice]
+  set places [lmap iterm $pins {lrange [$iterm getAvgXY] 1 2}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places]))}]
+  set candidates [memory_candidates $root $x $y]
+  set choice [pick_net $candidates $target [expr {$gate eq "" ? 0.3e-9 : 0.7e-9}] $x $y]
+  lappend hung [list $pins $candidates $target $x $y $choice $gate]
 }
 foreach entry $hung {
-  lassign $entry iterm candidates target x y choice
-  $iterm connect [lindex $choice 0]
+  lassign $entry pins candidates target x y choice gate
+  set net [lindex $choice 0]
+  foreach iterm $pins {
+    $iterm connect [expr {$gate eq "" ? $net : [[$gate findITerm GCLK] getNet]}]
+  }
+  if {$gate ne ""} {
+    [$gate findITerm CLK] connect $net
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
 }
 estimate_parasitics -placement
 set index 0
-set feeds {}
+set feed_buffers {}
 foreach entry $hung {
-  lassign $entry iterm candidates target x y choice
+  lassign $entry pins candidates target x y choice gate
   lassign $choice net arrival net_x net_y
-  insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$iterm getName /]] -buffer_name memory_clock_buffer_$index \
-    -net_name memory_clock_$index -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set pin_buffer [[[$iterm getNet] getFirstOutput] getInst]
-  insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$pin_buffer getName]/A] \
-    -buffer_name memory_clock_feed_$index -net_name memory_feed_$index \
-    -location [list [expr {double($net_x) / $dbu}] [expr {double($net_y) / $dbu}]]
-  lappend feeds [[[$pin_buffer findITerm A] getNet] getFirstOutput]
+  set pin_buffers {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$iterm getName /]] -buffer_name memory_clock_buffer_$index \
+      -net_name memory_clock_$index -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+    lappend pin_buffers [[[$iterm getNet] getFirstOutput] getInst]
+    incr index
+  }
+  if {$gate eq ""} {
+    set sink [lindex $pin_buffers 0]
+    set input A
+  } else {
+    # Drive the pin buffers from a buffer beside the gate, because the gate's one size is too weak for
+    # the wires to two macros
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap buffer $pin_buffers {get_pins [$buffer getName]/A}] \
+      -buffer_name memory_clock_gate_buffer_$index -net_name memory_clock_gated_$index \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
+    set sink $gate
+    set input CLK
+  }
+  insert_buffer -buffer_cell $memory_buffer -load_pins [get_pins [$sink getName]/$input] -buffer_name memory_clock_feed_$index \
+    -net_name memory_feed_$index -location [list [expr {double($net_x) / $dbu}] [expr {double($net_y) / $dbu}]]
+  lappend feed_buffers [[[[$sink findITerm $input] getNet] getFirstOutput] getInst]
   incr index
 }
 estimate_parasitics -placement
 
-# Move each feed buffer twice more, now that the pair's own delay is known
+# Move each feed buffer twice more, now that the delay behind it is known
 for {set pass 0} {$pass < 2} {incr pass} {
   set moves {}
-  foreach entry $hung feed_pin $feeds {
-    lassign $entry iterm candidates target x y
-    set feed [$feed_pin getInst]
+  foreach entry $hung feed $feed_buffers {
+    lassign $entry pins candidates target x y
     set driver [lsearch -inline -index 0 $candidates [[$feed findITerm A] getNet]]
     lassign $driver net arrival net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    set buffer_delay [expr {[lindex [slow_arrival [$iterm getName /]] 1] - $arrival - $wire_delay * $distance}]
+    set pin_arrival [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [slow_arrival [$iterm getName /]] 1}]] / [llength $pins]}]
+    set buffer_delay [expr {$pin_arrival - $arrival - $wire_delay * $distance}]
     lappend moves [list $feed [pick_net $candidates $target $buffer_delay $x $y]]
   }
   set moved 0
@@ -386,7 +413,19 @@ for {set pass 0} {$pass < 2} {incr pass} {
   puts "cts: pass $pass moved $moved memory clock feed buffers"
 }
 
-# Legalize the tree
+# Check that every gate copy shares its original's enables
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_(copy|memory)_\d+$} [$inst getName] -> name] && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set gate [$block findInst $name]
+    foreach pin {GATE SCE} {
+      if {[[$inst findITerm $pin] getNet] ne [[$gate findITerm $pin] getNet]} {
+        error "cts: [$inst getName]/$pin is not on [$gate getName]'s net"
+      }
+    }
+  }
+}
+
+# Legalize the memory clock buffers
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_tree
@@ -417,48 +456,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split again any clock net that the memory buffers or repair took over the fanout limit
+puts "cts: [split_clock_fanout 8 sg13g2_buf_16] buffers split clock nets over fanout 8"
+
 # Buffer clock wires that legalization and repair stretched, because in run r1 seven registers hung on a
 # trunk net 300 um from its buffer had 375 ps of clock slew
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
-
-# Split clock nets over the kit's fanout limit of 8 into groups by position, each behind a buffer.
-# The tree builder left bf_clk's root with 32 loads, because its buffers stand far apart.
-proc split_clock_fanout {limit buffer} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] ok x y
-        lappend loads [list $x $y [$iterm getName /]]
-      }
-    }
-    if {[llength $loads] <= $limit} {
-      continue
-    }
-    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
-    set sorted [lsort -integer -index 0 $loads]
-    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
-      set group [lrange $sorted $start [expr {$start + $size - 1}]]
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
-      # Pass pin objects: a list of names doubles the escapes in tree cell names (STA-0363)
-      insert_buffer -buffer_cell $buffer -load_pins [lmap load $group {get_pins [lindex $load 2]}] \
-        -buffer_name clock_split_buffer_$count -net_name clock_split_net_$count -location [list $x $y]
-      incr count
-    }
-  }
-  return $count
-}
-puts "cts: [split_clock_fanout 8 sg13g2_buf_16] buffers split clock nets over fanout 8"
 
 # Legalize and report
 detailed_placement

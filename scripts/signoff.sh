@@ -75,6 +75,7 @@ check four-state bash scripts/xcheck.sh
 check lockstep make --no-print-directory check-lockstep
 check clocks env CHECK_DB="$flow/final.odb" CHECK_SPEF="$flow/final.spef" \
   openroad -no_init -no_splash -threads 4 -exit scripts/check_clocks.tcl
+check clock-faults bash flow/clock_faults.sh
 check hold-buffers env CHECK_DB="$flow/final.odb" openroad -no_init -no_splash -threads 4 -exit scripts/check_hold_buffers.tcl
 # The floorplan check reads the placed database, because it counts cells without fill and traces
 # the clocks before the tree
