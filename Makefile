@@ -59,7 +59,7 @@ $(STAMPS)/cts: FORCE
 	@python3 flow/stamp.py $@ flow/cts.tcl flow/clock_distribution.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(STAMPS)/grt: FORCE
-	@python3 flow/stamp.py $@ flow/grt.tcl flow/routing.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+	@python3 flow/stamp.py $@ flow/grt.tcl flow/repair.tcl flow/routing.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(STAMPS)/route: FORCE
 	@python3 flow/stamp.py $@ flow/route.tcl flow/corners.tcl $(COMMON)

@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/sdc_guard.tcl
 source flow/routing.tcl
+source flow/repair.tcl
 read_db $build/cts.odb
 read_corners
 set_parasitics {slow fast}
@@ -36,6 +37,7 @@ report_corners grt_routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -verbose
+remove_rebuffer_chains 4 -setup_margin 0.2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
