@@ -13,8 +13,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 repair_tie_fanout -separation 4 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 4 [lindex $tie_low 0]/[lindex $tie_low 1]
 
-# Global placement
-global_placement -density $place_density -timing_driven
+# Global placement, inflating cells where the router's estimate is crowded.
+# Without it the west strip and the lane channels' mouths were full: at global route in run b4 a net of
+# 290 um from the strip into lane 2's channel took about 2,700 um of guides, and an ingress clock-gate
+# enable entered the channel from its east mouth, 700 um round.
+global_placement -density $place_density -timing_driven -routability_driven
 
 # Stitch the scan chains along the placement, then check that every endpoint is constrained
 source flow/stitch.tcl
