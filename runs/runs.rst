@@ -230,6 +230,61 @@ measured because the run stopped before that stage.
      - not reached
      - not recorded
 
+   * - k1 to k8
+     - the clock distribution's own branch (k6 to k8: run s9's netlist)
+     - global route; k7 and k8 to detailed route
+     - -0.591 global route (k8)
+     - -1.988
+     - +0.033 fast
+     - 0
+     - not recorded
+     - 107,052 cells, 52.0% (k8)
+   * - c1
+     - commit c2d0ecc with a buffer for each of 20 regions under the tree builder's tree
+     - tree stage, global route before repair; stopped
+     - -3.572 before repair
+     - -974.7
+     - -1.088 slow
+     - 0
+     - not reached
+     - not recorded
+   * - k9
+     - commit a630761 (clock distribution, chain removal) on r17's placement
+     - global route
+     - -0.302 global route
+     - -1.147
+     - +0.038 fast
+     - 0
+     - not reached
+     - 107,029 cells, 52.0%
+   * - b4
+     - commit c2d0ecc with a buffer at every port
+     - global route
+     - -2.039 global route
+     - -11.718
+     - -0.295 fast
+     - 0
+     - not reached
+     - 107,634 cells, 52.1%
+   * - p3
+     - commit c2d0ecc with routability-driven placement
+     - global route
+     - -0.026 global route
+     - -0.040
+     - -0.078 fast
+     - 0
+     - not reached
+     - 107,649 cells, 52.1%
+   * - k10
+     - commit 37fcaa0 (k9 with routability-driven placement)
+     - global route (continued in detailed route and the ECO)
+     - -0.001 global route
+     - -0.001
+     - +0.035 fast
+     - 0
+     - not reached
+     - 107,208 cells, 52.1%
+
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
 ``signoff_r1.rst`` (the whole sign-off of r1), ``signoff_r6.rst`` (the whole sign-off of r6),
@@ -238,4 +293,5 @@ whole pass), ``r10_tree_options.rst`` (r10), ``signoff_r11.rst`` (r11, the whole
 sign-off runs side by side), ``r12_clock_tree.rst`` (r12 and the tree trials before it), ``signoff_r13.rst`` (r13, the whole
 pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to s9),
 ``g1_power_grid.rst`` (g1 to g4), ``b3_sram_outputs.rst`` (b1 to b3, r15, r16),
-``mutants.rst`` (the surviving mutants) and ``r14_outline.rst`` (r14).
+``mutants.rst`` (the surviving mutants), ``r14_outline.rst`` (r14),
+``k9_clock_distribution.rst`` (k1 to k9, c1) and ``p3_congestion.rst`` (b4, p3, k10).
