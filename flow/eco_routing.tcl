@@ -237,19 +237,29 @@ proc strengthen_drivers {limit margin prefix} {
     # Build the buffer in the database, because insert_buffer stops with EST-0104 once the guides are cleared
     set cell [expr {$needed > 4.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_slew_buffer_$buffered]
-    set output [odb::dbNet_create $block ${prefix}_slew_net_$buffered]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $output
+    set new_net [odb::dbNet_create $block ${prefix}_slew_net_$buffered]
+    if {[llength [$net getBTerms]] > 0} {
+      # A net that reaches a port keeps its name and its loads, and the driver moves to the new net.
+      # Moving the port to the new net left run r17's netlist with an assign between the port and the new
+      # net, and the extracted net under the port's name matched nothing in the hand-off netlist.
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
       }
+      [$buffer findITerm A] connect $new_net
+      [$buffer findITerm X] connect $net
+    } else {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $new_net
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
     }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
     lassign [$driver getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
