@@ -230,6 +230,15 @@ measured because the run stopped before that stage.
      - not reached
      - not recorded
 
+   * - r17
+     - commit c2d0ecc, clean checkout, ``RECORD=1 make signoff``
+     - routed ECO, fill and GDS; stopped at the hand-off views, no sign-off
+     - -0.269 global route; -1.121 routed, flow's extraction
+     - -1.121 routed
+     - -0.135 fast, routed
+     - 0
+     - 0 router violations
+     - 107,841 cells, 52.2%
    * - k1 to k8
      - the clock distribution's own branch (k6 to k8: run s9's netlist)
      - global route; k7 and k8 to detailed route
@@ -294,4 +303,5 @@ sign-off runs side by side), ``r12_clock_tree.rst`` (r12 and the tree trials bef
 pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to s9),
 ``g1_power_grid.rst`` (g1 to g4), ``b3_sram_outputs.rst`` (b1 to b3, r15, r16),
 ``mutants.rst`` (the surviving mutants), ``r14_outline.rst`` (r14),
-``k9_clock_distribution.rst`` (k1 to k9, c1) and ``p3_congestion.rst`` (b4, p3, k10).
+``k9_clock_distribution.rst`` (k1 to k9, c1), ``p3_congestion.rst`` (b4, p3, k10) and
+``r17_baseline.rst`` (r17).
