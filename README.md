@@ -15,37 +15,38 @@ beamformer port east.*
 
 The design is not signed off. Run r13 rebuilt every stage from a clean checkout of commit
 822baad to GDS, with revision B's ECO and the hand-off views, and ran the sign-off of both
-revisions (runs/signoff_r13.rst). Both verdicts are SIGNOFF FAIL. Setup and hold pass in both
-revisions with sign-off's parasitics, so the pending rows for setup had nothing left to hold.
-Sign-off's `equiv` check found that the Jacobi memories' clock pins hung below a copy of
-their clock gate, which it cannot pair, and on revision B it left three registers undecided.
-Every other miss stands in signoff/pending with its figure.
+revisions (runs/signoff_r13.rst). Both verdicts are SIGNOFF FAIL. It is the last run that
+reached sign-off, and the targets table below gives its figures unless a row names another
+run. Every other miss stands in signoff/pending with its figure.
 
-The flow has moved on since run r13, and no run has taken the committed flow through the
-whole sign-off yet:
+Run r17 took the committed flow at c2d0ecc from a clean checkout (runs/r17_baseline.rst). It
+routed at 52.16% utilization, inside the 51.5% to 52.5% window on the new outline, and
+stopped at the hand-off read-back before sign-off: the routed ECO had moved three
+`out_data` ports to the nets of new buffers, and the extracted parasitics no longer matched
+the netlist. Commit 341fcbb fixes that. On r17's routed database the tree builder's `clk`
+tree had 0.952 ns of skew, and the flow's own timing missed setup by 1.121 ns at an ingress
+clock-gate enable whose net took a 2,000 um detour at lane 2's channel mouth.
 
-- The core is sized with the measured 15% growth of cell area and 5 um margins, which gives
-  a die of 2,932.80 x 1,954.26 um, under the outline goal, and `scripts/check_floorplan.py
-  --routed` holds revision A's routed design to 51.5% to 52.5% (runs/p2_outline.rst).
-- The RTL writes every register copy that served nothing once, and synthesis keeps the
-  copies that split a fanout under their own names. Sign-off's `rtl` check passes on the
-  synthesized netlist (run s9, runs/s9_register_copies.rst).
-- Metal5 straps cross the core rows, via-connected at every TopMetal1 crossing
-  (runs/g1_power_grid.rst).
-- Each memory clock pin hangs on its own clock gate's tree, never a copy's.
-- Both ECOs strengthen the drivers of nets that extraction puts near the transition limit,
-  which repair_design misses because it judges nets by their placement estimate.
-- `make handoff` builds and reads back the views of both revisions.
+Since run r17 the committed flow has:
 
-Run r14 (the register copies of run s8, the new outline, grid and ECO) was routed without
-sign-off (runs/r14_outline.rst). It routed at 52.16% utilization, inside the window, with
-`clk` skew down to 0.663 ns, but the flow's own timing misses setup by 0.337 ns and
-fast-corner hold by 0.057 ns, from a global route that had already missed setup by 0.829 ns.
-Its RTL had the per-lane buffer select that run s9 took out again. Run r15 added the capture flops at the memory outputs and the port buffers
-of runs b1 to b3, and its global route overflowed at lane 2's channel mouth. Run r16 took the
-same change with run s9's RTL, routed globally without overflow, and missed setup by 4.376 ns
-at the ingress's clock gate enables, so that change is not in the committed flow
-(runs/b3_sram_outputs.rst).
+- a `clk` distribution drawn from the floorplan: a trunk from the pin to a spine at the
+  core's centre, padded branches to a driver in each of 31 regions, a copy of each clock gate
+  in every region that holds its registers, and the tree builder only below the regions
+  (runs/k9_clock_distribution.rst);
+- routability-driven placement, against the detours at the lane channels' mouths
+  (runs/p3_congestion.rst);
+- removal of chains of setup-repair buffers at global route;
+- the port-net fix of the ECO's driver strengthening.
+
+With these, run k10 met setup at global route within 0.001 ns on one endpoint, with no hold
+miss, and `clk` at 2.271 to 2.691 ns with 0.420 ns of skew. No run has taken this flow through
+detailed routing and sign-off yet.
+
+Earlier flow changes, first built whole in run r17: the outline of run p2, the RTL of run s9
+(sign-off's `rtl` check passes on its synthesized netlist), Metal5 straps across the core rows
+(runs/g1_power_grid.rst), each memory clock pin on its own gate's tree, and the ECOs' driver
+strengthening from extracted parasitics. `make handoff` builds and reads back the views of
+both revisions.
 
 ## Targets and results
 
@@ -61,7 +62,7 @@ Each figure names the run and commit that gave it. Run r13 is the last whole sig
 | outline | 3:2, at most 5,800,000 um2 | 2,978.40 x 1,984.50 um, 5,910,635 um2 (missed); 2,932.80 x 1,954.26 um, 5,731,454 um2 at placement | r13, 822baad; CI placement, be4630e |
 | utilization | 52% (51.5% to 52.5% routed) | 50.9% routed (missed); 49.5% placed, within 49.0% to 52.5%; 52.16% routed on the new outline | r13, 822baad; CI placement, be4630e; r14, 3555ea5 |
 | macros | 15, apart | 15, at least 12 um apart | r13, 822baad |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.682 ns, 0.883 ns (skew missed) | r13, 822baad, scripts/check_clocks.tcl |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.682 ns, 0.883 ns (skew missed); 2.831 ns, 0.952 ns routed (skew missed); 2.890 ns, 0.454 ns at global route with the distribution | r13, 822baad; r17, c2d0ecc; k9, a630761; all by scripts/check_clocks.tcl |
 | `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.720 ns, 0.077 ns | r13, 822baad |
 | memory clock lead | about 0.3 ns | -0.008 to 0.512 ns ahead of the register mean (missed) | r13, 822baad, scripts/check_clocks.tcl |
 | clock-pin slew at typical | 150 ps | 163 ps on 1 of 10,267 pins (missed) | r13, 822baad |
@@ -110,7 +111,9 @@ Other targets:
 | `make handoff` | for both revisions: GDS, abstract LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, each read back by the tool that consumes it |
 | `make handoff-faults` | each read-back check on a damaged copy of revision A's views |
 | `make signoff` | all of the above, then `scripts/signoff.sh`: sign-off of revision A, of revision B's limits on revision A's database, and of revision B, and the own checks |
-| `make check-clocks`, `make check-hold`, `make check-scan` | insertion delay and skew, hold-buffer area, and the scan shift simulation |
+| `make check-clocks`, `make check-hold`, `make check-scan` | insertion delay, skew, memory clock lead, clock-pin slew and the region drivers' arrivals; hold-buffer area; the scan shift simulation |
+| `make clock-faults` | the clock check on a copy of the global route whose first memory clock feed hangs on the trunk, which it must fail (in `make signoff`) |
+| `make clock-picture` | the clock distribution's global routes, drawn over the macros (needs ImageMagick's `convert`) |
 | `make check-lockstep` | the RTL and the synthesized netlist in lockstep on every bench run (in CI); `bash scripts/check_lockstep.sh faults` plants two netlist faults that it must catch |
 | `make check-floorplan` | the floorplan and scan check of the placed design; `scripts/check_floorplan.py --routed` holds a routed database to the outline and to 51.5% to 52.5% (in `make signoff`) |
 
@@ -121,9 +124,10 @@ Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2 
 `$PDK_ROOT`, and Python 3 with NumPy and pytest. Only `SIGNOFF PASS` from `signoff` counts as
 signed off. The project's own checks cover what sign-off does not measure: the scan shift
 simulation through every chain, the four-state Icarus run, the lockstep comparison of the RTL
-with the synthesized netlist, insertion delay and skew by domain, utilization and the outline,
-hold-buffer area, and revision B's change budget. The
-SDC limits no clock-path slew, so no clock-slew script is needed.
+with the synthesized netlist, insertion delay, skew and each memory clock pin's lead by domain,
+utilization and the outline, hold-buffer area, and revision B's change budget.
+`scripts/check_clocks.tcl` also reports clock-pin slew at the typical corner, which sign-off's
+`clocks` check judges as well.
 
 Sign-off's `rtl` check passes on run s9's synthesized netlist, after the RTL wrote every
 needless register copy once and synthesis kept the copies that split a fanout under their own
@@ -135,21 +139,17 @@ without the scan outputs.
 
 ## Open items
 
-- The committed flow has not been through a whole sign-off. Its first `make signoff` is the
-  next run.
-- The `clk` tree misses its skew target (0.883 ns against 0.6 ns in run r13) and the planned
-  memory clock lead, and one clock pin misses the typical-corner slew limit. Clock nets that
-  cross a memory column are routed round its end, and the latest registers hang from a
-  die-wide register tree. A distribution with a trunk, a centre spine and a driver for each
-  region of the core is the next step, and is not in the committed flow.
+- The committed flow has not been through detailed routing and sign-off. Run r18, its
+  `RECORD=1 make signoff` from a clean checkout of 341fcbb, is the next record.
+- The `clk` distribution meets insertion and skew at global route (run k9: 2.436 to 2.890 ns,
+  0.454 ns), but its region drivers spread over 0.30 ns against about 0.15 ns, and `u_lane3`'s
+  memory clock pins lead the register mean by 0.16 ns more than planned (tolerance 0.15 ns).
 - 82 pins miss the 1.2 ns transition limit and 14 memory outputs their capacitance limit at
-  the slow corner, and 59 ports meet logic with no buffer between (run r13). The capture
-  flops at the memory outputs and the port buffers of runs b1 to b3 remove the latter two at
-  global route, but not yet together with the rest of the flow (runs r15 and r16).
-- Setup at sign-off passes by only 0.006 ns in run r13, through a chain of repair buffers from
-  the accumulator's shared buffer select. Giving each lane its own select (run s8) took the
-  whole 512-bit vector into every lane, and its global route missed setup, so run s9 went back
-  to the shared select.
+  the slow corner, and 59 ports meet logic with no buffer between (run r13). Port buffers
+  alone (run b4) and with the capture flops (runs r15 and r16) missed setup at global route
+  and are not in the committed flow.
+- The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
+  since b3 (r17: -1.121 ns after the ECO). They pass at global route in run k10.
 - Revision B after its ECO misses the 0.8 ns transition limit on 283 pins and the capacitance
   limit on 17 (run r13). Its ECO now strengthens drivers from the extracted parasitics, which
   has not been through a whole run.
