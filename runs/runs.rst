@@ -294,6 +294,25 @@ measured because the run stopped before that stage.
      - not reached
      - 107,208 cells, 52.1%
 
+   * - b5
+     - commit 8f929da (k10's flow) with a buffer at every port
+     - global route
+     - -0.328 global route
+     - -3.199
+     - +0.031 fast
+     - 0
+     - not reached
+     - 107,348 cells, 52.1%
+   * - s10
+     - commit 4e4e0ff with a copy of the accumulator's select per element
+     - global route
+     - -0.381 global route
+     - -0.612
+     - +0.050 fast
+     - 0
+     - not reached
+     - 107,106 cells, 52.1%
+
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
 ``signoff_r1.rst`` (the whole sign-off of r1), ``signoff_r6.rst`` (the whole sign-off of r6),
@@ -303,5 +322,5 @@ sign-off runs side by side), ``r12_clock_tree.rst`` (r12 and the tree trials bef
 pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to s9),
 ``g1_power_grid.rst`` (g1 to g4), ``b3_sram_outputs.rst`` (b1 to b3, r15, r16),
 ``mutants.rst`` (the surviving mutants), ``r14_outline.rst`` (r14),
-``k9_clock_distribution.rst`` (k1 to k9, c1), ``p3_congestion.rst`` (b4, p3, k10) and
-``r17_baseline.rst`` (r17).
+``k9_clock_distribution.rst`` (k1 to k9, c1), ``p3_congestion.rst`` (b4, p3, k10),
+``r17_baseline.rst`` (r17) and ``s10_select_copies.rst`` (b5, s10).
