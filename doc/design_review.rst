@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reading concrete cases through
 row gives the failing case, its severity, the fix or the reason for none, and the bench run,
 test or flow step that covers it. Bench runs are named by their ``+test`` plusarg. Rows 11
 to 14 come from a second reading of the plan, rows 15 and 16 from the first implementation, and rows 17 to 19 from the
-review of the outline and the clock distribution after the first full pass.
+review of the outline and the clock distribution after the first full pass, and rows 20 and
+21 from the closure runs' worst paths.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,23 @@ review of the outline and the clock distribution after the first full pass.
        In run k9 the region drivers arrive at 1.47 to 1.77 ns at global route, 0.3 ns
        apart against about 0.15 ns, because the pads are sized on the placement's
        estimate.
+   * - 20
+     - The ingress decodes each vector-buffer element's write enable from ``valid_q``, the
+       buffer claim and the element count, next to the ports in the west strip, and the
+       enable must reach a clock gate that stands among the element's registers, up to
+       lane 2's channel. The gate's clock arrives about 0.8 ns before the launching
+       register's, and the enable nets cross the crowded mouth of lane 2's channel.
+     - serious
+     - None yet. Decoding the enables a cycle earlier, from the port inputs and the next
+       state of the vector registers, would take the decode off the path. Routability-driven
+       placement shortened the detours.
+     - Not covered. The enables were the worst paths of runs r16, r17 (-1.121 ns after the
+       ECO), k9, b4 and s10, and passed at global route in runs k10 and r18.
+   * - 21
+     - One register selects the vector buffer for all 256 multiplexers of the lanes'
+       operand vector, and its fanout across the lane column is a chain of repair buffers.
+     - minor
+     - A copy of the select for each 16-bit element, kept by name in synthesis (run s10).
+       Not in the committed flow.
+     - Run s10: +1.444 ns on the select's paths at the tree stage against +0.382 ns, and
+       within 0.06 ns of the shared select at global route.
