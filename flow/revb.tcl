@@ -58,8 +58,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep the clock tree as it is. The flag is set on the database's instances, because set_dont_touch takes names,
-# and in run r11 it found none of the tree cells whose names hold an escaped hierarchy separator (STA-0349).
+set before [net_terms]
+
+# Strengthen the drivers of the nets that extraction puts within 15% of 0.8 ns
+strengthen_drivers 0.8 15 revb
+
+# Keep the clock tree as it is from here on. The flag is set on the database's instances, because
+# set_dont_touch takes names, and in run r11 it found none of the tree cells whose names hold an escaped
+# hierarchy separator (STA-0349).
+# Driver strengthening comes first, because it moves loads to new nets, and a clock gate's enable pin is
+# such a load: in run r18 it stopped on a held gate copy (ODB-0370). It swaps no clock cell, since it skips
+# clock nets and only a clock net's driver is held.
 set clock_cells 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -72,11 +81,6 @@ foreach net [$block getNets] {
   }
 }
 puts "revb: $clock_cells clock tree cells held"
-
-set before [net_terms]
-
-# Strengthen the drivers of the nets that extraction puts within 15% of 0.8 ns
-strengthen_drivers 0.8 15 revb
 
 # Repair transitions to 0.8 ns and hold with 60 ps of uncertainty, then any setup that this costs.
 # The margins count the extracted wires' excess over the placement estimate, as in the routed ECO.
