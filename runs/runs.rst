@@ -239,6 +239,15 @@ measured because the run stopped before that stage.
      - 0
      - 0 router violations
      - 107,841 cells, 52.2%
+   * - r18
+     - commit 341fcbb, clean checkout, ``RECORD=1 make signoff``; revision B's ECO again with 35d07f4
+     - sign-off of both revisions
+     - -0.001 global route; -0.132 sign-off (revision B passes)
+     - -0.328 sign-off
+     - passes at every corner
+     - 0
+     - 0 router violations, DRC main rules clean
+     - 107,723 cells, 52.18%
    * - k1 to k8
      - the clock distribution's own branch (k6 to k8: run s9's netlist)
      - global route; k7 and k8 to detailed route
@@ -323,4 +332,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``g1_power_grid.rst`` (g1 to g4), ``b3_sram_outputs.rst`` (b1 to b3, r15, r16),
 ``mutants.rst`` (the surviving mutants), ``r14_outline.rst`` (r14),
 ``k9_clock_distribution.rst`` (k1 to k9, c1), ``p3_congestion.rst`` (b4, p3, k10),
-``r17_baseline.rst`` (r17) and ``s10_select_copies.rst`` (b5, s10).
+``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10) and ``signoff_r18.rst``
+(r18, the whole pass of the flow with the clock distribution).

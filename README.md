@@ -7,78 +7,63 @@ removes up to three of the strongest interferers, and applies it to four beam we
 vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
 136 MHz core clock, fifteen SRAM macros and about 108,000 placed and routed cells.
 
-![Routed layout, run r13](runs/r13_routed_small.png)
+![Routed layout, run r18](runs/r18_routed_small.png)
 
-*Routed layout of run r13 (`RECORD=1 make signoff` from a clean checkout of commit 822baad):
+*Routed layout of run r18 (`RECORD=1 make signoff` from a clean checkout of commit 341fcbb):
 accumulator lanes west, Jacobi engine in the middle, projector, weight projection and
 beamformer port east.*
 
-The design is not signed off. Run r13 rebuilt every stage from a clean checkout of commit
-822baad to GDS, with revision B's ECO and the hand-off views, and ran the sign-off of both
-revisions (runs/signoff_r13.rst). Both verdicts are SIGNOFF FAIL. It is the last run that
-reached sign-off, and the targets table below gives its figures unless a row names another
-run. Every other miss stands in signoff/pending with its figure.
+The design is not signed off. Run r18 rebuilt every stage from a clean checkout of commit
+341fcbb to GDS, with revision B's ECO and the hand-off views of both revisions, and ran the
+sign-off of both revisions and the own checks (runs/signoff_r18.rst). Its verdicts:
 
-Run r17 took the committed flow at c2d0ecc from a clean checkout (runs/r17_baseline.rst). It
-routed at 52.16% utilization, inside the 51.5% to 52.5% window on the new outline, and
-stopped at the hand-off read-back before sign-off: the routed ECO had moved three
-`out_data` ports to the nets of new buffers, and the extracted parasitics no longer matched
-the netlist. Commit 341fcbb fixes that. On r17's routed database the tree builder's `clk`
-tree had 0.952 ns of skew, and the flow's own timing missed setup by 1.121 ns at an ingress
-clock-gate enable whose net took a 2,000 um detour at lane 2's channel mouth.
+- revision A: `SIGNOFF FAIL rfi_engine (not signed off): 26 passed; failed: slack, clocks; open: electrical`
+- revision B: `SIGNOFF FAIL rfi_engine_revb (not signed off): 28 passed; failed: clocks; open: electrical`
 
-Since run r17 the committed flow has:
+Revision A misses setup by 0.132 ns on 5 endpoints at the slow corner, and the transition,
+capacitance and port-buffer limits. Revision B meets setup and hold after its ECO and misses
+the transition, capacitance and port-buffer limits. Both `clocks` failures are pending rows
+that had nothing left to hold, since clock-pin slew now passes, and the rows are gone. Every
+other miss stands in signoff/pending with its figure. Revision B's ECO stopped in `make signoff` on a clock gate copy that it held before
+strengthening the gate's enable net, and was run again by hand with the fix of commit 35d07f4,
+followed by its sign-off. The figures below come from run r18 unless a row names another run.
 
-- a `clk` distribution drawn from the floorplan: a trunk from the pin to a spine at the
-  core's centre, padded branches to a driver in each of 31 regions, a copy of each clock gate
-  in every region that holds its registers, and the tree builder only below the regions
-  (runs/k9_clock_distribution.rst);
-- routability-driven placement, against the detours at the lane channels' mouths
-  (runs/p3_congestion.rst);
-- removal of chains of setup-repair buffers at global route;
-- the port-net fix of the ECO's driver strengthening.
-
-With these, run k10 met setup at global route within 0.001 ns on one endpoint, with no hold
-miss, and `clk` at 2.271 to 2.691 ns with 0.420 ns of skew. No run has taken this flow through
-detailed routing and sign-off yet.
-
-Earlier flow changes, first built whole in run r17: the outline of run p2, the RTL of run s9
-(sign-off's `rtl` check passes on its synthesized netlist), Metal5 straps across the core rows
-(runs/g1_power_grid.rst), each memory clock pin on its own gate's tree, and the ECOs' driver
-strengthening from extracted parasitics. `make handoff` builds and reads back the views of
-both revisions.
+The `clk` distribution (runs/k9_clock_distribution.rst) meets its targets on the routed
+database: 2.328 to 2.628 ns of insertion, 0.300 ns of skew, every memory clock pin within
+0.15 ns of its planned lead, and 71 ps of clock-pin slew at the typical corner. Sign-off's
+`equiv` and `rtl` checks pass in both revisions.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Run r13 is the last whole sign-off.
+Each figure names the run and commit that gave it. Run r18 is the last whole sign-off.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS +0.006 ns (sign-off), met; revision B +0.226 ns | r13, 822baad |
-| beamformer clock `bf_clk` | 8.0 ns | met | r13, 822baad |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.052 ns; revision B +0.036 ns | r13, 822baad |
-| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r13 |
-| power at the workload | none | 141.29 mW at the typical corner | r13, 822baad |
-| outline | 3:2, at most 5,800,000 um2 | 2,978.40 x 1,984.50 um, 5,910,635 um2 (missed); 2,932.80 x 1,954.26 um, 5,731,454 um2 at placement | r13, 822baad; CI placement, be4630e |
-| utilization | 52% (51.5% to 52.5% routed) | 50.9% routed (missed); 49.5% placed, within 49.0% to 52.5%; 52.16% routed on the new outline | r13, 822baad; CI placement, be4630e; r14, 3555ea5 |
-| macros | 15, apart | 15, at least 12 um apart | r13, 822baad |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.682 ns, 0.883 ns (skew missed); 2.831 ns, 0.952 ns routed (skew missed); 2.890 ns, 0.454 ns at global route with the distribution | r13, 822baad; r17, c2d0ecc; k9, a630761; all by scripts/check_clocks.tcl |
-| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.720 ns, 0.077 ns | r13, 822baad |
-| memory clock lead | about 0.3 ns | -0.008 to 0.512 ns ahead of the register mean (missed) | r13, 822baad, scripts/check_clocks.tcl |
-| clock-pin slew at typical | 150 ps | 163 ps on 1 of 10,267 pins (missed) | r13, 822baad |
+| core clock `clk`, slow corner | 7.352 ns | WNS -0.132 ns on 5 endpoints (missed); revision B +0.098 ns | r18, 341fcbb |
+| beamformer clock `bf_clk` | 8.0 ns | met | r18, 341fcbb |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.039 ns; revision B +0.018 ns | r18, 341fcbb |
+| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r18 |
+| power at the workload | none | 145.09 mW at the typical corner | r18, 341fcbb |
+| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r18, 341fcbb |
+| utilization | 52% (51.5% to 52.5% routed) | 52.18% routed; 49.5% placed, within 49.0% to 52.5% | r18, 341fcbb |
+| macros | 15, apart | 15, at least 12 um apart | r18, 341fcbb |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.628 ns, 0.300 ns | r18, 341fcbb, scripts/check_clocks.tcl |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.691 ns, 0.026 ns | r18, 341fcbb, scripts/check_clocks.tcl |
+| memory clock lead | 0.3 ns, within 0.15 ns | 0.168 to 0.408 ns ahead of the register mean | r18, 341fcbb, scripts/check_clocks.tcl |
+| clock-pin slew at typical | 150 ps | 68.7 ps by sign-off, 71.1 ps by the own check | r18, 341fcbb, sign-off `clocks` and scripts/check_clocks.tcl |
 | port register skew | 0.5 ns | 0.275 ns | r13, 822baad |
-| hold buffers | under 10% of cell area | passes | r13, 822baad |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | 82 pins over 1.2 ns and 14 over their capacitance limit (missed); revision B 283 over 0.8 ns and 17 over capacitance (missed) | r13, 822baad |
-| port buffers | one at each switching port | 59 ports without (missed) | r13, 822baad |
-| static IR drop | 3% per rail | 0.209% | r13, 822baad |
-| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r13, 822baad |
-| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r13, 822baad |
-| revision B change budget | 3% cells added, 2% moved | 0.32% of cell area added (493 cells), 0.36% of cells moved | r13, 822baad |
-| gate simulation | every run from 3 random starts and all ones | 14 of 14 items | r13, 822baad |
-| equivalence of layout and synthesis | equal | revision A fails on 4 memory clock pins below a gate copy; revision B undecided on 3 registers (missed) | r13, 822baad |
-| RTL against netlist | equal | passes on the synthesized netlist; open in r13 | s9, d72e35d; r13 |
-| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20 | r13, 822baad; runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | s9, d72e35d |
+| hold buffers | under 10% of cell area | passes (564 cells after the tree, 0.60% of cell area) | r18, 341fcbb |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | 75 pins over 1.2 ns and 6 over their capacitance limit (missed); revision B 127 over 0.8 ns and 13 over capacitance (missed) | r18, 341fcbb |
+| port buffers | one at each switching port | 61 ports without; revision B 60 (missed) | r18, 341fcbb |
+| static IR drop | 3% per rail | 0.113% (1.35 mV) | r18, 341fcbb |
+| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r18, 341fcbb |
+| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r18, 341fcbb |
+| revision B change budget | 3% cells added, 2% moved | 0.24% of cell area added (369 cells), 0.24% of cells moved | r18, 341fcbb and 35d07f4 |
+| gate simulation | every run from 3 random starts and all ones | 14 of 14 items | r18, 341fcbb |
+| equivalence of layout and synthesis | equal | passes in both revisions | r18, 341fcbb |
+| RTL against netlist | equal | passes in both revisions | r18, 341fcbb |
+| bench mutants caught | every survivor explained | 28 of 30, control 18 of 20 | r18, 341fcbb; runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r18, 341fcbb |
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -129,9 +114,9 @@ utilization and the outline, hold-buffer area, and revision B's change budget.
 `scripts/check_clocks.tcl` also reports clock-pin slew at the typical corner, which sign-off's
 `clocks` check judges as well.
 
-Sign-off's `rtl` check passes on run s9's synthesized netlist, after the RTL wrote every
-needless register copy once and synthesis kept the copies that split a fanout under their own
-names (runs/s9_register_copies.rst). It failed in run r13, whose RTL was older. The lockstep
+Sign-off's `rtl` check passes in both revisions of run r18, after the RTL wrote every needless
+register copy once and synthesis kept the copies that split a fanout under their own names
+(runs/s9_register_copies.rst). The lockstep
 check, `make check-lockstep` (scripts/check_lockstep.sh), stays in CI as well. It runs every
 bench run on the RTL and the synthesized netlist side by side from the same zero state and
 compares each functional output bit at every clock edge after reset, with no delays and
@@ -139,20 +124,18 @@ without the scan outputs.
 
 ## Open items
 
-- The committed flow has not been through detailed routing and sign-off. Run r18, its
-  `RECORD=1 make signoff` from a clean checkout of 341fcbb, is the next record.
-- The `clk` distribution meets insertion and skew at global route (run k9: 2.436 to 2.890 ns,
-  0.454 ns), but its region drivers spread over 0.30 ns against about 0.15 ns, and `u_lane3`'s
-  memory clock pins lead the register mean by 0.16 ns more than planned (tolerance 0.15 ns).
-- 82 pins miss the 1.2 ns transition limit and 14 memory outputs their capacitance limit at
-  the slow corner, and 59 ports meet logic with no buffer between (run r13). Port buffers
-  alone (run b4) and with the capture flops (runs r15 and r16) missed setup at global route
-  and are not in the committed flow.
+- Setup misses by 0.132 ns on 5 endpoints in revision A (run r18), on the projector's
+  operand-valid fanout through a chain of repair buffers. Revision B's ECO closes it
+  (+0.098 ns). A copy of the accumulator's buffer select per element (run s10) gained 1.06 ns
+  on those paths at the tree stage but is not in the committed flow.
+- 75 pins miss the 1.2 ns transition limit and 6 memory outputs of lane 2 their capacitance
+  limit at the slow corner (127 over 0.8 ns and 13 over capacitance in revision B), and 61
+  ports meet logic with no buffer between (60 in revision B). Port buffers alone (runs b4, b5)
+  and with the capture flops (runs r15, r16) missed setup at global route.
 - The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
-  since b3 (r17: -1.121 ns after the ECO). They pass at global route in run k10.
-- Revision B after its ECO misses the 0.8 ns transition limit on 283 pins and the capacitance
-  limit on 17 (run r13). Its ECO now strengthens drivers from the extracted parasitics, which
-  has not been through a whole run.
+  since b3 (doc/design_review.rst, row 20). They pass in run r18.
+- Revision B's ECO was run again by hand in run r18 after the fix of commit 35d07f4, so no
+  single `make signoff` has yet built both revisions at one commit with this flow.
 - DRC ran without the kit's extra rules (as at a release) and without density.
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
