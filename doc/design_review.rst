@@ -164,9 +164,9 @@ review of the outline and the clock distribution after the first full pass, and 
        below ``u_ram_win``, and each channel. Every register and clock gate copy belongs to
        the region where it is placed.
      - ``flow/clock_distribution.tcl`` cuts the core into 31 regions with a driver each.
-       Run k9 at global route: ``clk`` 2.44 to 2.89 ns, 0.45 ns of skew, by
-       ``scripts/check_clocks.tcl``, against r17's die-wide tree at 1.91 to 3.28 ns. Not
-       yet through detailed routing and sign-off.
+       Run r18, routed: ``clk`` 2.328 to 2.628 ns, 0.300 ns of skew, every memory lead
+       within 0.15 ns of the plan, by ``scripts/check_clocks.tcl`` (r17's die-wide tree:
+       0.952 ns of skew).
    * - 19
      - A serial trunk from the west ``clk`` pin reaches the lane channels about 0.9 ns
        before the east column, ahead of any local tree, which alone uses up the skew
@@ -175,10 +175,10 @@ review of the outline and the clock distribution after the first full pass, and 
      - A buffered trunk from the pin to a spine at the die centre feeds each region's driver
        through branches of equal delay, and near branches are padded, so that the drivers'
        arrivals agree within about 0.15 ns.
-     - Partly. The trunk, spine and padded branches are in ``flow/clock_distribution.tcl``.
-       In run k9 the region drivers arrive at 1.47 to 1.77 ns at global route, 0.3 ns
-       apart against about 0.15 ns, because the pads are sized on the placement's
-       estimate.
+     - The trunk, spine and padded branches are in ``flow/clock_distribution.tcl``. In run
+       r18 the 32 region drivers arrive at 1.403 to 1.557 ns on the routed database, 0.154 ns
+       apart. At global route in run k9 they were 0.30 ns apart, because the pads are sized
+       on the placement's estimate.
    * - 20
      - The ingress decodes each vector-buffer element's write enable from ``valid_q``, the
        buffer claim and the element count, next to the ports in the west strip, and the
@@ -190,7 +190,7 @@ review of the outline and the clock distribution after the first full pass, and 
        state of the vector registers, would take the decode off the path. Routability-driven
        placement shortened the detours.
      - Not covered. The enables were the worst paths of runs r16, r17 (-1.121 ns after the
-       ECO), k9, b4 and s10, and passed at global route in runs k10 and r18.
+       ECO), k9, b4 and s10, and passed in run r18 (global route and sign-off).
    * - 21
      - One register selects the vector buffer for all 256 multiplexers of the lanes'
        operand vector, and its fanout across the lane column is a chain of repair buffers.
