@@ -70,7 +70,9 @@ Setup misses at sign-off by 0.132 ns on 5 of 21,508 endpoints:
    fail setup/func/slow_1p08V_125C: -0.13173 ns (at least 0), u_wproj/op_valid[4]$_DFF_PN0_/Q to
      u_wproj/acc_im[2][34]$_DFFE_PP_/D; 5 of 21508 endpoints miss, by 0.3279 ns in all
 
-The path runs from the projector's operand-valid register through a chain of repair buffers
+All five are accumulators of the weight projection (``u_wproj/acc_im[2][34]``,
+``acc_re[0][26]``, ``acc_re[0][27]``, ``acc_im[2][27]`` and ``acc_im[2][24]``, -0.132 to
+-0.002 ns), and the ingress's gate enables pass. The path runs from the projector's operand-valid register through a chain of repair buffers
 on its fanout (flow report after the ECO):
 
 ::
