@@ -72,7 +72,7 @@ Setup misses at sign-off by 0.132 ns on 5 of 21,508 endpoints:
 
 All five are accumulators of the weight projection (``u_wproj/acc_im[2][34]``,
 ``acc_re[0][26]``, ``acc_re[0][27]``, ``acc_im[2][27]`` and ``acc_im[2][24]``, -0.132 to
--0.002 ns), and the ingress's gate enables pass. The path runs from the projector's operand-valid register through a chain of repair buffers
+-0.002 ns), and the ingress's gate enables pass. The path runs from the weight projection's operand-valid register through a chain of repair buffers
 on its fanout (flow report after the ECO):
 
 ::
