@@ -124,7 +124,7 @@ without the scan outputs.
 
 ## Open items
 
-- Setup misses by 0.132 ns on 5 endpoints in revision A (run r18), on the projector's
+- Setup misses by 0.132 ns on 5 endpoints in revision A (run r18), on the weight projection's
   operand-valid fanout through a chain of repair buffers. Revision B's ECO closes it
   (+0.098 ns). A copy of the accumulator's buffer select per element (run s10) gained 1.06 ns
   on those paths at the tree stage but is not in the committed flow.
