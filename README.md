@@ -127,7 +127,7 @@ without the scan outputs.
 - Setup misses by 0.132 ns on 5 endpoints in revision A (run r18), on the weight projection's
   operand-valid fanout through a chain of repair buffers. Revision B's ECO closes it
   (+0.098 ns). A copy of the accumulator's buffer select per element (run s10) gained 1.06 ns
-  on those paths at the tree stage but is not in the committed flow.
+  on the select's own paths at the tree stage, and is not in the committed flow.
 - 75 pins miss the 1.2 ns transition limit and 6 memory outputs of lane 2 their capacitance
   limit at the slow corner (127 over 0.8 ns and 13 over capacitance in revision B), and 61
   ports meet logic with no buffer between (60 in revision B). Port buffers alone (runs b4, b5)
