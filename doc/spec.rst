@@ -463,7 +463,9 @@ against 3.0 ns, with 0.31 and 0.43 ns of skew against 0.6 ns, by the flow's own 
 ``scripts/check_clocks.tcl``, which scales wire capacitance as sign-off does, read 2.44 to
 2.89 ns (0.45 ns of skew) on k9's global route, with the region drivers at 1.47 to 1.77 ns.
 The tree builder's own tree over the whole die, in run r17, read 1.91 to 3.28 ns at global
-route by the flow's report. The upright limit of 450 um costs a
+route by the flow's report. On run r18's routed database, with extracted parasitics, the
+check reads 2.328 to 2.628 ns with 0.300 ns of skew, memory leads of 0.168 to 0.408 ns and
+the region drivers at 1.403 to 1.557 ns. The upright limit of 450 um costs a
 fourth branch stage of about 0.13 ns, and the pads bring every tree to the slowest one,
 whose own tree takes about 0.85 ns. ``bf_clk`` keeps the tree builder's tree from its pin.
 
