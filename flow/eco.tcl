@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
 # Strengthen the drivers of the nets that extraction puts within 30% of 1.2 ns, so that revision B's
 # 0.8 ns limit starts from few nets over it
 strengthen_drivers 1.2 30 eco
-repair_design -slew_margin 20 -cap_margin 20
+buffer_memory_outputs 40 eco
+repair_design_routed -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 

@@ -271,3 +271,87 @@ proc strengthen_drivers {limit margin prefix} {
   estimate_parasitics -placement
   return [expr {$swapped + $buffered}]
 }
+
+# Repair transitions and loads on a routed database without the fanout rule, and return the rule to the SDC's
+# limit. Antenna repair puts diodes on nets after the last fanout repair before routing: on run r18's routed
+# database 17 nets were over the fanout of 8 only through their diodes, and none without them. Sign-off does
+# not count diodes as fanout, but repair_design does, and it split those nets with drive-1 buffers beside
+# their drivers whose wires ran on to the far diodes: fanout37973 drove 0.27 pF at 1.766 ns, sign-off's worst
+# slew, and fanout37965 stood on its worst setup path.
+proc repair_design_routed {args} {
+  set handle [open constraints/electrical.sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_max_fanout (\d+) \[current_design\]$} $text -> limit]} {
+    error "repair_design_routed: constraints/electrical.sdc sets no fanout limit on the design"
+  }
+  set_max_fanout 1000000 [current_design]
+  repair_design {*}$args
+  set_max_fanout $limit [current_design]
+}
+
+# Buffer each memory output whose loads lie more than distance um from its pin, with a buffer at the pin
+# outside the macro's nearest edge, and return how many. The timing plan puts the first cell on a memory
+# output at the pin edge. On run r18's routed database lane 2's capture registers lay 87 to 310 um from
+# u_accum/u_lane2/u_ram_re's A_DOUT pins along the channel, where lane 1's lay within about 20 um, and six
+# of those outputs drove more than their 64 fF limit (79.66 fF at sign-off).
+proc buffer_memory_outputs {distance prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [expr {$distance * $dbu}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      lassign [lrange [$iterm getAvgXY] end-1 end] px py
+      set loads {}
+      set far 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+          lassign [lrange [$load getAvgXY] end-1 end] lx ly
+          if {abs($lx - $px) + abs($ly - $py) > $reach} {
+            set far 1
+          }
+        }
+      }
+      if {!$far} {
+        continue
+      }
+      # The buffer's place: beside the pin, outside the edge that the pin lies on
+      set edges [list [expr {$py - [$box yMin]}] bottom [expr {[$box yMax] - $py}] top \
+        [expr {$px - [$box xMin]}] left [expr {[$box xMax] - $px}] right]
+      set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+      switch $edge {
+        bottom { set x [expr {$px - $width / 2}]; set y [expr {[$box yMin] - $height}] }
+        top { set x [expr {$px - $width / 2}]; set y [$box yMax] }
+        left { set x [expr {[$box xMin] - $width}]; set y [expr {$py - $height / 2}] }
+        right { set x [$box xMax]; set y [expr {$py - $height / 2}] }
+      }
+      set buffer [odb::dbInst_create $block $master ${prefix}_memory_buffer_$count]
+      set new_net [odb::dbNet_create $block ${prefix}_memory_net_$count]
+      foreach load $loads {
+        $load disconnect
+        $load connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "$prefix: $count memory outputs buffered at their pins"
+  estimate_parasitics -placement
+  return $count
+}

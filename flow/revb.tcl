@@ -84,7 +84,7 @@ puts "revb: $clock_cells clock tree cells held"
 
 # Repair transitions to 0.8 ns and hold with 60 ps of uncertainty, then any setup that this costs.
 # The margins count the extracted wires' excess over the placement estimate, as in the routed ECO.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_routed -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.01 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 
