@@ -272,22 +272,33 @@ proc strengthen_drivers {limit margin prefix} {
   return [expr {$swapped + $buffered}]
 }
 
-# Repair transitions and loads on a routed database without the fanout rule, and return the rule to the SDC's
-# limit. Antenna repair puts diodes on nets after the last fanout repair before routing: on run r18's routed
-# database 17 nets were over the fanout of 8 only through their diodes, and none without them. Sign-off does
-# not count diodes as fanout, but repair_design does, and it split those nets with drive-1 buffers beside
-# their drivers whose wires ran on to the far diodes: fanout37973 drove 0.27 pF at 1.766 ns, sign-off's worst
-# slew, and fanout37965 stood on its worst setup path.
+# Repair transitions and loads on a routed database with the antenna diodes taken off their nets, and put
+# them back after. Antenna repair puts diodes on nets after the last fanout repair before routing: on run
+# r18's routed database 17 nets were over the fanout of 8 only through their diodes, and none without them.
+# Sign-off does not count diodes as fanout, but repair_design does (the Liberty's default_max_fanout of 8
+# holds whatever the SDC sets), and it split those nets with drive-1 buffers beside their drivers whose wires
+# ran on to the far diodes: fanout37973 drove 0.27 pF at 1.766 ns, sign-off's worst slew, and fanout37965
+# stood on its worst setup path. A diode's capacitance is about 1 fF, inside the 20% margins.
 proc repair_design_routed {args} {
-  set handle [open constraints/electrical.sdc]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line {^set_max_fanout (\d+) \[current_design\]$} $text -> limit]} {
-    error "repair_design_routed: constraints/electrical.sdc sets no fanout limit on the design"
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend diodes $iterm $net
+          $iterm disconnect
+        }
+      }
+    }
   }
-  set_max_fanout 1000000 [current_design]
+  puts "repair_design_routed: [expr {[llength $diodes] / 2}] diodes taken off their nets"
+  estimate_parasitics -placement
   repair_design {*}$args
-  set_max_fanout $limit [current_design]
+  foreach {iterm net} $diodes {
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
 }
 
 # Buffer each memory output whose loads lie more than distance um from its pin, with a buffer at the pin
