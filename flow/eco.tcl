@@ -49,6 +49,11 @@ foreach inst [$block getInsts] {
 # 0.8 ns limit starts from few nets over it
 strengthen_drivers 1.2 30 eco
 buffer_memory_outputs 40 eco
+buffer_ports_at_pins eco
+# The nets that the buffers made are estimated from placement. Strengthen the drivers that the estimate puts
+# near the limit, since repair_design leaves a net that is constant in the functional mode (test_mode drives
+# 42 loads across the die, 1.42 ns at sign-off in run r18) however slow it is.
+strengthen_drivers 1.2 30 eco_buffers
 repair_design_routed -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose

@@ -273,12 +273,14 @@ proc strengthen_drivers {limit margin prefix} {
 }
 
 # Repair transitions and loads on a routed database with the antenna diodes taken off their nets, and put
-# them back after. Antenna repair puts diodes on nets after the last fanout repair before routing: on run
-# r18's routed database 17 nets were over the fanout of 8 only through their diodes, and none without them.
-# Sign-off does not count diodes as fanout, but repair_design does (the Liberty's default_max_fanout of 8
-# holds whatever the SDC sets), and it split those nets with drive-1 buffers beside their drivers whose wires
-# ran on to the far diodes: fanout37973 drove 0.27 pF at 1.766 ns, sign-off's worst slew, and fanout37965
-# stood on its worst setup path. A diode's capacitance is about 1 fF, inside the 20% margins.
+# each back on the net of the nearest load that it had. Antenna repair puts diodes on nets after the last
+# fanout repair before routing: on run r18's routed database 17 nets were over the fanout of 8 only through
+# their diodes, and none without them. Sign-off does not count diodes as fanout, but repair_design does (the
+# Liberty's default_max_fanout of 8 holds whatever the SDC sets), and it split those nets with drive-1
+# buffers beside their drivers whose wires ran on to the far diodes: fanout37973 drove 0.27 pF at 1.766 ns,
+# sign-off's worst slew, and fanout37965 stood on its worst setup path. A diode's capacitance is about 1 fF,
+# inside the 20% margins. A net that repair_design splits keeps its diodes beside the loads that they lay
+# among, rather than on the driver's part of the net.
 proc repair_design_routed {args} {
   set diodes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -286,17 +288,49 @@ proc repair_design_routed {args} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-          lappend diodes $iterm $net
+          set loads {}
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+              lappend loads $load
+            }
+          }
+          lappend diodes $iterm $net $loads
           $iterm disconnect
         }
       }
     }
   }
-  puts "repair_design_routed: [expr {[llength $diodes] / 2}] diodes taken off their nets"
+  puts "repair_design_routed: [expr {[llength $diodes] / 3}] diodes taken off their nets"
+  # repair_design leaves a net that is constant in the mode, and test_mode is constant in both modes, so it
+  # is freed here as scan_en is in read_flow_constraints. Its 42 loads span the die, and even a drive-16
+  # buffer at its pin left 1.48 ns at the far end by the placement estimate; the wire needs repeaters.
+  set handle [open constraints/func.sdc]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^set_case_analysis ([01]) \[get_ports test_mode\]$} $text -> test_mode]} {
+    error "repair_design_routed: constraints/func.sdc holds test_mode at no value"
+  }
+  unset_case_analysis [get_ports test_mode]
   estimate_parasitics -placement
   repair_design {*}$args
-  foreach {iterm net} $diodes {
-    $iterm connect $net
+  set_case_analysis $test_mode [get_ports test_mode]
+  foreach {iterm net loads} $diodes {
+    lassign [[$iterm getInst] getLocation] x y
+    set best $net
+    set nearest -1
+    foreach load $loads {
+      set load_net [$load getNet]
+      if {$load_net eq "NULL"} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+        set best $load_net
+      }
+    }
+    $iterm connect $best
   }
   estimate_parasitics -placement
 }
@@ -363,6 +397,101 @@ proc buffer_memory_outputs {distance prefix} {
     }
   }
   puts "$prefix: $count memory outputs buffered at their pins"
+  estimate_parasitics -placement
+  return $count
+}
+
+# Put a buffer beside the pin of each signal port that meets logic directly, inside the core, and return how
+# many. An input's buffer takes all the port's loads; an output's buffer drives the port alone, and the
+# port's driver and any other loads move to a new net. The port's net keeps its name, as in
+# strengthen_drivers. Sign-off wants a buffer at every port that switches (61 ports had none in run r18),
+# and the port paths had at least 1.4 ns of setup slack in run r18's flow report, where a buffer costs about
+# 0.15 ns. Buffering the ports before placement (runs r15, r16, b4 and b5) moved the logic round them and
+# lost setup at global route; here no other cell moves.
+proc buffer_ports_at_pins {prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set core [$block getCoreArea]
+  set count 0
+  set skipped {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set io [$bterm getIoType]
+    if {$io eq "INPUT"} {
+      set buffered 1
+      foreach load $loads {
+        if {![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+          set buffered 0
+        }
+      }
+      if {$buffered || [llength $loads] == 0} {
+        continue
+      }
+      set moved $loads
+    } elseif {$io eq "OUTPUT"} {
+      if {[llength $drivers] != 1} {
+        lappend skipped [$bterm getName]
+        continue
+      }
+      set driver [lindex $drivers 0]
+      if {[llength $loads] == 0 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set moved [concat $drivers $loads]
+    } else {
+      lappend skipped [$bterm getName]
+      continue
+    }
+    set held 0
+    foreach iterm $moved {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        set held 1
+      }
+    }
+    if {$held} {
+      lappend skipped [$bterm getName]
+      continue
+    }
+
+    # The buffer's place: the pin's centre, brought inside the core
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {max([$core xMin], min($px - $width / 2, [$core xMax] - $width))}]
+    set y [expr {max([$core yMin], min($py - $height / 2, [$core yMax] - $height))}]
+
+    set buffer [odb::dbInst_create $block $master ${prefix}_port_buffer_$count]
+    set new_net [odb::dbNet_create $block ${prefix}_port_net_$count]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    if {$io eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+    } else {
+      [$buffer findITerm A] connect $new_net
+      [$buffer findITerm X] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "$prefix: $count ports buffered at their pins, [llength $skipped] left ([join $skipped {, }])"
   estimate_parasitics -placement
   return $count
 }
