@@ -70,6 +70,9 @@ $(STAMPS)/congestion: FORCE
 $(STAMPS)/eco: FORCE
 	@python3 flow/stamp.py $@ flow/eco.tcl flow/eco_routing.tcl flow/routing.tcl flow/extract.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
+$(STAMPS)/eco_rules: FORCE
+	@python3 flow/stamp.py $@ flow/eco_rules.tcl flow/eco_routing.tcl flow/routing.tcl flow/extract.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+
 $(STAMPS)/finish: FORCE
 	@python3 flow/stamp.py $@ flow/finish.tcl flow/final_report.tcl flow/extract.tcl flow/routing.tcl flow/gds.py \
 	  flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl flow/check_supply.tcl $(SDC) $(COMMON)
@@ -111,8 +114,14 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.odb $(STAMPS)/eco
 	  $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
+# Design-rule ECO on the extraction of the timing ECO's database
+$(FLOW_BUILD)/eco_rules.odb: $(FLOW_BUILD)/eco.odb $(STAMPS)/eco_rules
+	$(call run_stage,extract_eco,env EXTRACT_DB=$(FLOW_BUILD)/eco.odb EXTRACT_SPEF=$(FLOW_BUILD)/eco.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco_rules,$(OPENROAD) flow/eco_rules.tcl)
+
 # The final database, its parasitics, GDS and the routed picture
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/eco.odb $(STAMPS)/finish
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/eco_rules.odb $(STAMPS)/finish
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 	$(call run_stage,extract_final,env EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(FLOW_BUILD)/final.spef \
 	  $(OPENROAD) flow/extract.tcl)
@@ -125,13 +134,17 @@ REVB_BUILD ?= build/revb
 REVB_ENV := env FLOW_BUILD=$(REVB_BUILD) REVISION=B
 
 $(REVB_BUILD)/stamps/revb: FORCE
-	@python3 flow/stamp.py $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/revb.tcl flow/eco_routing.tcl flow/routing.tcl \
-	  flow/extract.tcl flow/final_report.tcl flow/gds.py flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl \
-	  $(SDC) $(COMMON)
+	@python3 flow/stamp.py $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/revb.tcl flow/eco_rules.tcl \
+	  flow/eco_routing.tcl flow/routing.tcl flow/finish.tcl flow/check_supply.tcl flow/extract.tcl flow/final_report.tcl \
+	  flow/gds.py flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(REVB_BUILD)/final.gds: $(FLOW_BUILD)/final.gds $(REVB_BUILD)/stamps/revb
 	$(call run_stage_in,$(REVB_BUILD),revb,$(REVB_ENV) REVB_START=$(FLOW_BUILD)/final.odb \
 	  REVB_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) flow/revb.tcl)
+	$(call run_stage_in,$(REVB_BUILD),extract_eco,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/eco.odb \
+	  EXTRACT_SPEF=$(REVB_BUILD)/eco.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage_in,$(REVB_BUILD),eco_rules,$(REVB_ENV) $(OPENROAD) flow/eco_rules.tcl)
+	$(call run_stage_in,$(REVB_BUILD),finish,$(REVB_ENV) $(OPENROAD) flow/finish.tcl)
 	$(call run_stage_in,$(REVB_BUILD),extract_final,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/final.odb \
 	  EXTRACT_SPEF=$(REVB_BUILD)/final.spef $(OPENROAD) flow/extract.tcl)
 	$(call run_stage_in,$(REVB_BUILD),final_report,$(REVB_ENV) $(OPENROAD) flow/final_report.tcl)

@@ -4,7 +4,7 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/sdc_guard.tcl
 source flow/check_supply.tcl
-read_db $build/eco.odb
+read_db $build/eco_rules.odb
 read_corners
 
 # Fill the rows with plain fillers. Decap cells carry Metal1 that breaks spacing to wires already routed.

@@ -104,15 +104,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the changed nets in new guides and every other net in its old ones, fill and connect the supplies
+# Route the changed nets in new guides and every other net in its old ones. The design-rule ECO
+# (flow/eco_rules.tcl) follows on this database's extraction, and flow/finish.tcl fills it.
 set changed [changed_net_names $before]
 puts "revb: [llength $changed] nets changed"
 reroute_changed $reports/revb_drc.rpt $guides $changed
 puts "revb: [router_violations $reports/revb_drc.rpt] router violations"
 check_antennas -report_file $reports/revb_antennas.txt
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 report_size revb
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_db $build/eco.odb
