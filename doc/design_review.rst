@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by reading concrete cases through
 row gives the failing case, its severity, the fix or the reason for none, and the bench run,
 test or flow step that covers it. Bench runs are named by their ``+test`` plusarg. Rows 11
 to 14 come from a second reading of the plan, rows 15 and 16 from the first implementation, and rows 17 to 19 from the
-review of the outline and the clock distribution after the first full pass, and rows 20 and
-21 from the closure runs' worst paths.
+review of the outline and the clock distribution after the first full pass, rows 20 and
+21 from the closure runs' worst paths, and rows 22 to 26 from the routed ECO's misses in runs
+r18 and r19.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,49 @@ review of the outline and the clock distribution after the first full pass, and 
        Not in the committed flow.
      - Run s10: +1.444 ns on the select's paths at the tree stage against +0.382 ns, and
        within 0.06 ns of the shared select at global route.
+   * - 22
+     - The routed ECO's transition repair counts antenna diodes as fanout (the Liberty's
+       default of 8), and sign-off does not. On run r18's routed database 17 nets were over
+       the fanout only through their diodes, and the repair split them with drive-1 buffers
+       beside their drivers whose wires ran on to the far diodes: sign-off's worst slew
+       (1.766 ns) and its worst setup path (-0.132 ns) ran through two of them.
+     - serious
+     - The repair runs with the diodes off their nets, and each diode goes back on the net
+       of the nearest load that it had (``repair_design_routed`` in
+       ``flow/eco_routing.tcl``).
+     - Run r19: no fanout buffer on a diode net, setup +0.505 ns at sign-off
+       (runs/r19_routed_eco.rst).
+   * - 23
+     - ``test_mode`` is held constant in both modes, so no repair of the flow ever looks at
+       its net, which reaches 42 loads across the die from the port (1.42 ns at sign-off in
+       run r18).
+     - minor
+     - The routed ECO frees ``test_mode`` from its constant for its transition repair, which
+       then puts repeaters on the wire.
+     - Run r19: 0.903 ns at ``u_rst_bf/_4_/A`` at sign-off (1.421 ns in run r18), under
+       revision A's 1.2 ns; revision B's ECO takes it under 0.8 ns (run r20).
+   * - 24
+     - The timing plan puts the first cell on every memory output at the pin edge, and no
+       flow step placed it there: lane 2's capture registers lay 87 to 310 um from their
+       ``A_DOUT`` pins, and six outputs drove more than 64 fF.
+     - serious
+     - The routed ECO puts a buffer at the pin edge of each memory output whose loads lie
+       more than 40 um away (295 outputs in run r19). The capture registers stay where
+       placement put them.
+     - Run r19: no pin over its capacitance limit at sign-off.
+   * - 25
+     - A buffer at each port, inserted before placement, moved the logic round the ports and
+       lost setup at global route in runs r15, r16, b4 and b5.
+     - minor
+     - The routed ECO puts each port's buffer beside its pin, where no other cell moves; the
+       port paths had at least 1.4 ns of setup slack.
+     - Run r19: no port without a buffer at sign-off.
+   * - 26
+     - The routed ECO strengthens drivers before its own routing and antenna repair, which
+       then lengthen or load some nets again: run r19's final extraction had 22 pins over
+       their slew limit, most on nets with diodes that the ECO added, and one net stayed
+       over the antenna ratio after three rounds.
+     - minor
+     - A design-rule ECO (``flow/eco_rules.tcl``) follows on the extraction of the ECO's
+       database in both revisions, with antenna repair at a 30% margin.
+     - Run r20 (runs/signoff_r20.rst).

@@ -673,6 +673,41 @@ TopMetal1 straps of its own at x = 2,961.48 um, and a Metal5 pair inside y = 649
 The offset of 145.53 um keeps every pair out of these ranges. If you move the east macros,
 take the new ranges from the PDN-0178 warnings before you change the pitch or offset.
 
+Routed ECO
+----------
+
+The routed database is repaired in two stages before fill, each on the extraction of the
+database before it, and each routes the nets that it changed again inside new guides while
+every other net keeps the guides that its wires followed.
+
+The timing ECO (``flow/eco.tcl``) works on the routed database's extraction:
+
+1. It strengthens the driver of every net within 30% of the 1.2 ns transition limit, by a
+   stronger variant of the cell or a buffer beside it.
+2. It puts a buffer at the pin edge of each memory output whose loads lie more than 40 um
+   from the pin, because the timing plan puts the first cell on a ``DOUT`` at the pin edge
+   and placement left lane 2's capture registers up to 310 um along the channel.
+3. It puts a buffer beside the pin of each port that meets logic directly, inside the core.
+   The port paths have at least 1.4 ns of setup slack, and a buffer costs about 0.15 ns.
+4. It repairs transitions and loads with 20% margins, with the antenna diodes taken off
+   their nets and ``test_mode`` freed from its constant. Sign-off does not count diodes as
+   fanout, but the repair does, and split nets that only their diodes put over the fanout
+   of 8 with weak buffers whose wires ran on to the far diodes. ``test_mode`` is constant in
+   both modes, and the repair leaves a constant net however slow it is, though its 42 loads
+   span the die. Each diode goes back on the net of the nearest load that it had.
+5. It repairs setup with 0.05 ns and hold with 0.05 ns in hand, and routes the changed
+   nets with three rounds of antenna repair.
+
+The design-rule ECO (``flow/eco_rules.tcl``) reads the timing ECO's extraction, in which its
+own routing and its antenna diodes have lengthened or loaded some nets again. It strengthens
+the drivers within 30% of the limit, repairs hold, and routes the changed nets with antenna
+repair at a 30% margin for up to five rounds. Revision B runs the same stage after its own
+ECO, with its 0.8 ns limit, a 15% margin and its 60 ps of hold uncertainty.
+
+Every repair estimates the nets that it changes from placement, and the estimate reads
+shorter than the router's wire on a detoured net. Each stage therefore starts from the
+extraction of the database before it, and the margins cover the rest.
+
 Test
 ----
 
@@ -697,9 +732,10 @@ Revision B adds aging margin and makes no functional change. It is a script,
 ``flow/revb.tcl``, on revision A's routed database, run by ``make revb`` into
 ``build/revb``. With ``REVISION`` set to ``B`` it reads the same constraints as revision A
 with 60 ps of hold uncertainty and a 0.8 ns maximum transition, repairs transitions, then
-hold, then any setup that the repairs cost, and routes the changed nets again. The clock
-tree's cells are marked dont-touch, and legalization runs with every untouched cell
-locked, so only new and resized cells move.
+hold, then any setup that the repairs cost, and routes the changed nets again. The
+design-rule ECO of the routed ECO section follows on the extraction of that database, and
+``flow/finish.tcl`` fills it. The clock tree's cells are marked dont-touch, and legalization
+runs with every untouched cell locked, so only new and resized cells move.
 
 The RTL, the macros, the clock tree and the existing placement are frozen. Added cells
 must stay under 3% of the cell area and moved instances under 2% of the instances, which

@@ -321,6 +321,24 @@ measured because the run stopped before that stage.
      - 0
      - not reached
      - 107,106 cells, 52.1%
+   * - e1
+     - run r18's timing ECO database with a setup repair on its extraction
+     - setup repair; stopped
+     - -0.362 flow's extraction
+     - -5.352
+     - +0.025 fast
+     -
+     - crashed in the resizer's first move (``addDirtyNet``)
+     -
+   * - r19
+     - commit 09f3d50, clean checkout, ``RECORD=1 make signoff``, from run r18's routed database
+     - revision A's flow and views, revision B's limits on it; stopped in revision A's sign-off
+     - +0.342 flow's extraction; +0.505 sign-off
+     - 0
+     - +0.025 fast
+     - 0
+     - 0 router violations; one net over the antenna ratio
+     - 108,150 cells, 52.3%
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
