@@ -19,10 +19,12 @@ read_db $build/eco.odb
 
 # Revision B's transition limit of 0.8 ns is strengthened from 15% below it and its hold, with 60 ps of
 # uncertainty in its constraints, from 0.01 ns, as in its own ECO
+# Revision B names its new cells and nets apart, because its database already holds revision A's.
+# With revision A's prefix, run r20's revision B stopped on the first new net (ODB-0440).
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
-  lassign {0.8 15 0.01} limit margin hold_margin
+  lassign {0.8 15 0.01 revb_rules} limit margin hold_margin prefix
 } else {
-  lassign {1.2 30 0.05} limit margin hold_margin
+  lassign {1.2 30 0.05 eco_rules} limit margin hold_margin prefix
 }
 read_corners
 set_parasitics {slow fast}
@@ -64,7 +66,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-strengthen_drivers $limit $margin eco_rules
+strengthen_drivers $limit $margin $prefix
 foreach inst $held {
   $inst setDoNotTouch 1
 }
