@@ -245,4 +245,6 @@ r18 and r19.
      - minor
      - A design-rule ECO (``flow/eco_rules.tcl``) follows on the extraction of the ECO's
        database in both revisions, with antenna repair at a 30% margin.
-     - Run r20 (runs/signoff_r20.rst).
+     - Run r20: antennas pass, and one pin stays over its limit at sign-off, a memory input
+       over its own 0.595 ns, which the strengthening's margin does not reach
+       (runs/signoff_r20.rst).

@@ -339,6 +339,15 @@ measured because the run stopped before that stage.
      - 0
      - 0 router violations; one net over the antenna ratio
      - 108,150 cells, 52.3%
+   * - r20
+     - commit 3963259, clean checkout, ``RECORD=1 make signoff``, from run r19's routed ECO database; revision B from its design-rule ECO on by hand at fdf0e0d (release 1.0)
+     - sign-off of both revisions
+     - +0.215 flow's extraction; +0.409 sign-off; revision B +0.212 flow
+     - 0
+     - +0.035 fast; revision B -0.008 fast, flow
+     - 0
+     - 0 router violations, DRC main rules clean, antennas pass
+     - 108,222 cells, 52.30%
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -350,5 +359,6 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``g1_power_grid.rst`` (g1 to g4), ``b3_sram_outputs.rst`` (b1 to b3, r15, r16),
 ``mutants.rst`` (the surviving mutants), ``r14_outline.rst`` (r14),
 ``k9_clock_distribution.rst`` (k1 to k9, c1), ``p3_congestion.rst`` (b4, p3, k10),
-``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10) and ``signoff_r18.rst``
-(r18, the whole pass of the flow with the clock distribution).
+``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10), ``signoff_r18.rst``
+(r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
+r19) and ``signoff_r20.rst`` (r20, release 1.0).

@@ -7,63 +7,64 @@ removes up to three of the strongest interferers, and applies it to four beam we
 vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
 136 MHz core clock, fifteen SRAM macros and about 108,000 placed and routed cells.
 
-![Routed layout, run r18](runs/r18_routed_small.png)
+![Routed layout, run r20](runs/r20_routed_small.png)
 
-*Routed layout of run r18 (`RECORD=1 make signoff` from a clean checkout of commit 341fcbb):
-accumulator lanes west, Jacobi engine in the middle, projector, weight projection and
-beamformer port east.*
+*Routed layout of revision A, run r20 (release 1.0, commit 3963259): accumulator lanes
+west, Jacobi engine in the middle, projector, weight projection and beamformer port east.*
 
-The design is not signed off. Run r18 rebuilt every stage from a clean checkout of commit
-341fcbb to GDS, with revision B's ECO and the hand-off views of both revisions, and ran the
-sign-off of both revisions and the own checks (runs/signoff_r18.rst). Its verdicts:
+## Release 1.0
 
-- revision A: `SIGNOFF FAIL rfi_engine (not signed off): 26 passed; failed: slack, clocks; open: electrical`
-- revision B: `SIGNOFF FAIL rfi_engine_revb (not signed off): 28 passed; failed: clocks; open: electrical`
+Release 1.0 is the design and flow of commit fdf0e0d, built and taken through sign-off by run
+r20 (runs/signoff_r20.rst). **The design is not signed off.** The verdicts of run r20:
 
-Revision A misses setup by 0.132 ns on 5 endpoints at the slow corner, and the transition,
-capacitance and port-buffer limits. Revision B meets setup and hold after its ECO and misses
-the transition, capacitance and port-buffer limits. Both `clocks` failures are pending rows
-that had nothing left to hold, since clock-pin slew now passes, and the rows are gone. Every
-other miss stands in signoff/pending with its figure. Revision B's ECO stopped in `make signoff` on a clock gate copy that it held before
-strengthening the gate's enable net, and was run again by hand with the fix of commit 35d07f4,
-followed by its sign-off. The figures below come from run r18 unless a row names another run.
+- revision A: `SIGNOFF FAIL rfi_engine (not signed off): 27 passed; failed: slack; open: electrical`
+- revision B: sign-off running when this was recorded
 
-The `clk` distribution (runs/k9_clock_distribution.rst) meets its targets on the routed
-database: 2.328 to 2.628 ns of insertion, 0.300 ns of skew, every memory clock pin within
-0.15 ns of its planned lead, and 71 ps of clock-pin slew at the typical corner. Sign-off's
-`equiv` and `rtl` checks pass in both revisions.
+Run r20 was `RECORD=1 make signoff` on a clean checkout of commit 3963259, with its build
+folder started from run r19's databases through the routed ECO, whose stage inputs are the
+same at that commit. Revision A was built, viewed and signed off there. Revision B's
+design-rule ECO stopped on a name clash with revision A's cells, which commit fdf0e0d
+removes without changing revision A, and revision B's stages from that ECO on, its views
+and its sign-off were then run by hand in the same checkout. `signoff run --release` was
+not run, because misses remain in signoff/pending.
+
+Revision A misses on one pin: lane 2's `u_ram_re` `B_DIN[10]` reaches 0.698 ns against the
+memory's own 0.595 ns slew limit. Its `slack` check failed only on a pending row that had
+nothing left to hold, since setup now passes (+0.409 ns), and the row is gone.
+Revision B's sign-off had not finished when this was recorded. The figures below come from run r20 unless a row names another run.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Run r18 is the last whole sign-off.
+Each figure names the run and commit that gave it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS -0.132 ns on 5 endpoints (missed); revision B +0.098 ns | r18, 341fcbb |
-| beamformer clock `bf_clk` | 8.0 ns | met | r18, 341fcbb |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.039 ns; revision B +0.018 ns | r18, 341fcbb |
-| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r18 |
-| power at the workload | none | 145.09 mW at the typical corner | r18, 341fcbb |
-| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r18, 341fcbb |
-| utilization | 52% (51.5% to 52.5% routed) | 52.18% routed; 49.5% placed, within 49.0% to 52.5% | r18, 341fcbb |
-| macros | 15, apart | 15, at least 12 um apart | r18, 341fcbb |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.628 ns, 0.300 ns | r18, 341fcbb, scripts/check_clocks.tcl |
-| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.691 ns, 0.026 ns | r18, 341fcbb, scripts/check_clocks.tcl |
-| memory clock lead | 0.3 ns, within 0.15 ns | 0.168 to 0.408 ns ahead of the register mean | r18, 341fcbb, scripts/check_clocks.tcl |
-| clock-pin slew at typical | 150 ps | 68.7 ps by sign-off, 71.1 ps by the own check | r18, 341fcbb, sign-off `clocks` and scripts/check_clocks.tcl |
-| port register skew | 0.5 ns | 0.275 ns | r13, 822baad |
-| hold buffers | under 10% of cell area | passes (564 cells after the tree, 0.60% of cell area) | r18, 341fcbb |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | 75 pins over 1.2 ns and 6 over their capacitance limit (missed); revision B 127 over 0.8 ns and 13 over capacitance (missed) | r18, 341fcbb |
-| port buffers | one at each switching port | 61 ports without; revision B 60 (missed) | r18, 341fcbb |
-| static IR drop | 3% per rail | 0.113% (1.35 mV) | r18, 341fcbb |
-| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r18, 341fcbb |
-| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r18, 341fcbb |
-| revision B change budget | 3% cells added, 2% moved | 0.24% of cell area added (369 cells), 0.24% of cells moved | r18, 341fcbb and 35d07f4 |
-| gate simulation | every run from 3 random starts and all ones | 14 of 14 items | r18, 341fcbb |
-| equivalence of layout and synthesis | equal | passes in both revisions | r18, 341fcbb |
-| RTL against netlist | equal | passes in both revisions | r18, 341fcbb |
-| bench mutants caught | every survivor explained | 28 of 30, control 18 of 20 | r18, 341fcbb; runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r18, 341fcbb |
+| core clock `clk`, slow corner | 7.352 ns | WNS +0.409 ns; revision B +0.212 ns in the flow's extraction | r20, 3963259 and fdf0e0d |
+| beamformer clock `bf_clk` | 8.0 ns | met | r20, 3963259 |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B -0.008 ns at the fast corner in the flow's extraction | r20, 3963259 and fdf0e0d |
+| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r20 |
+| power at the workload | none | 145.32 mW at the typical corner | r20, 3963259 |
+| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r20, 3963259 |
+| utilization | 52% (51.5% to 52.5% routed) | 52.30% routed; 49.53% placed, within 49.0% to 52.5% | r20, 3963259 |
+| macros | 15, apart | 15, at least 12 um apart | r20, 3963259 |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.632 ns, 0.310 ns | r20, 3963259, scripts/check_clocks.tcl |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.689 ns, 0.024 ns | r20, 3963259, scripts/check_clocks.tcl |
+| memory clock lead | 0.3 ns, within 0.15 ns | 0.267 to 0.393 ns ahead of the register mean | r20, 3963259, scripts/check_clocks.tcl |
+| clock-pin slew at typical | 150 ps | 68.0 ps by sign-off, 70.3 ps by the own check | r20, 3963259, sign-off `clocks` and scripts/check_clocks.tcl |
+| port register skew | 0.5 ns | 0.071 ns | r20, 3963259 |
+| hold buffers | under 10% of cell area | 715 cells, 0.74% of cell area | r20, 3963259 |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | 1 memory input over its own 0.595 ns, every other pin within 1.2 ns (missed); revision B not yet measured by sign-off | r20, 3963259 and fdf0e0d |
+| capacitance | Liberty's limits | no pin over; revision B not yet measured by sign-off | r20, 3963259 and fdf0e0d |
+| port buffers | one at each switching port | every port buffered in both revisions | r20, 3963259 and fdf0e0d |
+| static IR drop | 3% per rail | 0.112% (1.35 mV) | r20, 3963259 |
+| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r20, 3963259 and fdf0e0d |
+| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r20, 3963259 |
+| revision B change budget | 3% cells added, 2% moved | 0.23% of cell area added (326 cells), 0.24% of cells moved | r20, fdf0e0d |
+| gate simulation | every run from 3 random starts and all ones | 14 of 14 items | r20, 3963259 |
+| equivalence of layout and synthesis | equal | passes in both revisions | r20, 3963259 and fdf0e0d |
+| RTL against netlist | equal | passes in both revisions | r20, 3963259 and fdf0e0d |
+| bench mutants caught | every survivor explained | 28 of 30, control 18 of 20 | r20, 3963259; runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r20, 3963259 |
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -90,9 +91,9 @@ Other targets:
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
 | `make unit` | the unit benches of the stream, Jacobi and projection units |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
-| `make flow` | the flow through routing, the routed ECO, fill and GDS (about 1.5 hours on 8 threads) |
+| `make flow` | the flow through routing, the routed ECO, the design-rule ECO, fill and GDS (about 2 hours on 8 threads) |
 | `make congestion` | the global route's congestion map, drawn by the GUI off screen |
-| `make revb` | revision B's ECO on revision A's final database, into `build/revb` |
+| `make revb` | revision B's ECO and design-rule ECO on revision A's final database, into `build/revb` |
 | `make handoff` | for both revisions: GDS, abstract LEF, Liberty and SPEF at three corners, netlist and the SDC of each mode, each read back by the tool that consumes it |
 | `make handoff-faults` | each read-back check on a damaged copy of revision A's views |
 | `make signoff` | all of the above, then `scripts/signoff.sh`: sign-off of revision A, of revision B's limits on revision A's database, and of revision B, and the own checks |
@@ -114,7 +115,7 @@ utilization and the outline, hold-buffer area, and revision B's change budget.
 `scripts/check_clocks.tcl` also reports clock-pin slew at the typical corner, which sign-off's
 `clocks` check judges as well.
 
-Sign-off's `rtl` check passes in both revisions of run r18, after the RTL wrote every needless
+Sign-off's `rtl` check passes in both revisions of run r20, after the RTL wrote every needless
 register copy once and synthesis kept the copies that split a fanout under their own names
 (runs/s9_register_copies.rst). The lockstep
 check, `make check-lockstep` (scripts/check_lockstep.sh), stays in CI as well. It runs every
@@ -124,18 +125,21 @@ without the scan outputs.
 
 ## Open items
 
-- Setup misses by 0.132 ns on 5 endpoints in revision A (run r18), on the weight projection's
-  operand-valid fanout through a chain of repair buffers. Revision B's ECO closes it
-  (+0.098 ns). A copy of the accumulator's buffer select per element (run s10) gained 1.06 ns
-  on the select's own paths at the tree stage, and is not in the committed flow.
-- 75 pins miss the 1.2 ns transition limit and 6 memory outputs of lane 2 their capacitance
-  limit at the slow corner (127 over 0.8 ns and 13 over capacitance in revision B), and 61
-  ports meet logic with no buffer between (60 in revision B). Port buffers alone (runs b4, b5)
-  and with the capture flops (runs r15, r16) missed setup at global route.
+- Revision A's one slew miss, lane 2's `u_ram_re` `B_DIN[10]` (0.698 ns against 0.595 ns),
+  is driven by a drive-1 placement buffer over about 270 um. Both routed ECOs strengthen
+  drivers from 30% below the 1.2 ns design limit and give a memory pin's own lower limit no
+  margin, so a marginal memory input flips with each routing (0.711 ns in run r18, under its
+  limit in r19). The next step is that margin on every memory input pin. Attempts on the
+  electrical misses: port buffers with the capture flops before placement (runs r15, r16),
+  port buffers before placement (b4, b5), the routed ECO at the causes (r19: setup, capacitance
+  and port buffers closed) and the design-rule ECO (r20).
+- The routed ECO repairs setup on the placement estimate only: a setup repair on the
+  extraction crashed in OpenROAD's resizer (probe e1, runs/r19_routed_eco.rst).
 - The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
-  since b3 (doc/design_review.rst, row 20). They pass in run r18.
-- Revision B's ECO was run again by hand in run r18 after the fix of commit 35d07f4, so no
-  single `make signoff` has yet built both revisions at one commit with this flow.
+  since b3 (doc/design_review.rst, row 20). They pass in runs r18 to r20.
+- No single `make signoff` has built both revisions at one commit with this flow: revision
+  B's stages after its ECO were run by hand in run r20 (as in run r18), and run r20 started
+  from run r19's routed ECO database.
 - DRC ran without the kit's extra rules (as at a release) and without density.
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
