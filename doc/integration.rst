@@ -2,17 +2,20 @@ Integrating the rfi_engine block
 ================================
 
 The ``rfi_engine`` slice is delivered to the chip as a hard block in IHP SG13G2. It is built
-flat from the RTL with its fifteen SRAM macros inside, on a 2,978.4 x 1,984.5 um outline. It
+flat from the RTL with its fifteen SRAM macros inside, on a 2,932.80 x 1,954.26 um outline. It
 has two clocks, ``clk`` for the core and ``bf_clk`` for the beamformer read port, one supply
 pair on TopMetal1 and all of its signal pins on Metal3 on the west and east edges. You place
 it from its abstract LEF, time the chip around it with its Liberty models, and merge its GDS
 into the chip layout. TopMetal2 over the block belongs to you.
 
-Every measured figure below names the run that produced it. Run r12 is the committed flow's
-routed database, and run r11 is the last full run with revision B and sign-off. A figure
-whose run is marked with an asterisk (r11*, r12*) will change with the next full run
-(``make signoff``). The outline, the pin places and the supply straps are set by the
-floorplan and power grid scripts, and they are the same in both runs.
+Every measured figure below comes from run r20, which built revision A, revision B and the
+views of both with ``make signoff`` at commit 3963259, and ran the sign-off of both
+(revision B's had not ended when this guide was written). Revision
+B's design-rule ECO stopped in that run on a net name that revision A's had already used
+(ODB-0440), so its design-rule ECO, fill, views and sign-off were run again on the same ECO
+database at commit fdf0e0d, which names revision B's cells and nets apart. The outline, the
+pin places and the supply straps are set by the floorplan and power grid scripts, and revision
+B keeps those of revision A.
 
 Hand-off views
 --------------
@@ -81,23 +84,28 @@ not judged, because sign-off judges it.
        LEF pin of the same name.
 
 ``make handoff-faults`` runs each of these checks on one damaged copy of revision A's views
-(a pin moved inside, a TopMetal2 shape, a missing pin, a renamed port, a truncated netlist,
-model, SPEF or GDS, a SPEF that ends early, a fast model with slow delays, an unknown SPEF
-net and an SDC name that matches nothing) and fails unless every check fails for the
-expected reason. It needs a routed database, so ``make signoff`` runs it and ``make ci``
-does not.
+(a pin moved inside, a GDS pin label off its pin, a TopMetal2 shape in the LEF and another in
+the GDS, a missing pin, a renamed port, a truncated netlist, model, SPEF or GDS, a SPEF that
+ends early, a fast model with slow delays, an unknown SPEF net and an SDC name that matches
+nothing) and fails unless every check fails for the expected reason. It needs a routed
+database, so ``make signoff`` runs it and ``make ci`` does not. In run r20 all 14 damaged
+copies were caught.
 
-The read-back of run r12's revision A views timed the functional mode at -0.156 ns of
-setup slack at the slow corner (11 endpoints, on the accumulator's sequence-buffer select)
-and +0.024 ns of hold slack, the same as the flow's final report of run r12. Sign-off's
-timing checks gave +0.006 ns of setup slack on the same database.
+The read-back of run r20's views timed the functional mode as the flow's final report of
+each revision did. Revision A has +0.215 ns of setup slack at the slow corner, on the weight
+projection's operand-valid fanout, and +0.021 ns of hold slack at the fast corner. Revision B
+has +0.212 ns of setup slack and -0.008 ns of hold slack at the fast corner, on one path
+between two registers of the ingress's vector buffers (``u_ingress/vec_data``). Sign-off's own
+timing of revision A gave +0.409 ns of setup slack at the slow corner, on the same fanout,
+and +0.035 ns of hold slack at the fast corner.
 
 Pins
 ----
 
 Every signal pin is a 0.2 um wide Metal3 shape on the west or the east edge, 0.72 um deep.
-The table was typed from the ``make handoff`` read-back of run r12's abstract, which prints
-each side's pins. Revision B's pins are identical.
+The table was typed from the ``make handoff`` read-back of run r20's abstract, which prints
+each side's pins. Revision B's abstract is the same as revision A's apart from its first
+line.
 
 .. list-table::
    :header-rows: 1
@@ -111,19 +119,45 @@ each side's pins. Revision B's pins are identical.
    * - west
      - Metal3
      - 57
-     - 971.88 to 1,239.84 um
+     - 956.76 to 1,224.72 um
      - ``clk``, ``rst_n``, ``in_valid``, ``in_type``, ``in_sov``, ``in_chan[1:0]``,
        ``in_data[15:0]``, ``out_valid``, ``out_last``, ``out_data[15:0]``, ``scan_en``,
        ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
    * - east
      - Metal3
      - 45
-     - 940.80 to 1,009.68 um
+     - 925.68 to 994.56 um
      - ``bf_clk``, ``bf_rst_n``, ``bf_rd_en``, ``bf_rd_addr[7:0]``, ``bf_rd_data[31:0]``,
        ``scan_in[7]``, ``scan_out[7]``
 
 The east pins lie in the channel between the two output buffer memories, which face it.
 No pin is on the north or the south edge.
+
+Every port meets a buffer inside the block in both revisions, so no port pin connects
+straight to logic. The routed ECO placed an ``sg13g2_buf_4`` beside the pin of 90 ports in
+run r20, and each lies within 62 um of its pin. The other 12 already met a buffer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 60
+
+   * - ports
+     - buffer
+   * - ``clk``
+     - the first buffer of the clock trunk, at the pin
+   * - ``bf_clk``
+     - the root buffer of the ``bf_clk`` tree and the clock feeds of the two output buffer
+       memories
+   * - ``scan_en``
+     - a fanout buffer of the design repair, beside the pin
+   * - ``scan_out[7:0]``
+     - each chain's output buffer, placed at the chain's last flop
+   * - ``out_valid``
+     - a buffer of the design repair, placed at the egress's ``out_valid`` register
+
+The buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to 1,418 um from their pins, along
+x and y, so these ports carry long wires inside the block (see Port timing). Sign-off's
+port-buffer check found no port that meets logic without a buffer in revision A.
 
 Port timing
 -----------
@@ -167,52 +201,85 @@ wires inside the block are bounded to 3.0 ns so that a release reaches the synch
 within one cycle. ``scan_en`` and ``test_mode`` are static in the functional mode.
 
 The models give the block's side of these budgets against the clock port. The next table
-was read from run r12's models of revision A, as the largest setup and hold value of each
-group and the range of clock-to-output delays at 10 fF.
+was read from run r20's models, as the largest setup and hold value of each group and the
+range of clock-to-output delays with 10 fF on your side of the pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 14 14 14
+   :widths: 24 8 20 14 14 14
 
    * - ports
+     - revision
      - figure
      - slow
      - typical
      - fast
    * - ``in_*``
+     - A
      - setup, hold (ns)
-     - 0.120, 1.145
-     - -0.064, 0.816
-     - -0.164, 0.620
+     - -0.329, 1.602
+     - -0.281, 1.056
+     - -0.274, 0.762
+   * - ``in_*``
+     - B
+     - setup, hold (ns)
+     - -0.367, 1.624
+     - -0.303, 1.069
+     - -0.289, 0.769
    * - ``bf_rd_en``, ``bf_rd_addr``
+     - A
      - setup, hold (ns)
-     - 0.597, -0.379
-     - 0.346, -0.215
-     - 0.205, -0.134
+     - 0.726, -0.523
+     - 0.434, -0.313
+     - 0.274, -0.195
+   * - ``bf_rd_en``, ``bf_rd_addr``
+     - B
+     - setup, hold (ns)
+     - 0.711, -0.525
+     - 0.426, -0.316
+     - 0.270, -0.197
    * - ``out_*``
+     - A
      - clock to output (ns)
-     - 2.315 to 2.566
-     - 1.527 to 1.701
-     - 1.079 to 1.210
+     - 2.869 to 3.340
+     - 1.856 to 2.151
+     - 1.295 to 1.487
+   * - ``out_*``
+     - B
+     - clock to output (ns)
+     - 2.860 to 3.374
+     - 1.851 to 2.167
+     - 1.291 to 1.494
    * - ``bf_rd_data``
+     - A
      - clock to output (ns)
-     - 0.782 to 0.808
-     - 0.499 to 0.524
-     - 0.343 to 0.364
+     - 0.965 to 1.358
+     - 0.615 to 0.835
+     - 0.416 to 0.542
+   * - ``bf_rd_data``
+     - B
+     - clock to output (ns)
+     - 0.964 to 1.355
+     - 0.614 to 0.834
+     - 0.416 to 0.542
 
-These figures are from run r12*. The hold values of the ingress inputs are large because
-the core clock reaches its port registers about 2 ns after the ``clk`` pin at the slow
-corner. Your clock tree must deliver ``clk`` early by the block's insertion delay, as the
-budgets assume (see Clocks).
+The hold values of the ingress inputs are large because the core clock reaches its port
+registers about 2.3 ns after the ``clk`` pin at the slow corner. Your clock tree must deliver
+``clk`` early by the block's insertion delay, as the budgets assume (see Clocks).
 
 The models were written from the functional constraints with ``scan_en`` left free, as the
 flow times the layout, so ``scan_en`` also has setup and hold arcs. Hold ``scan_en`` and
 ``test_mode`` by case analysis in the functional mode. The clock ports were given no driving
 cell, because ``write_timing_model`` would add the driver's delay to every arc. The models
 contain none of the block's on-chip variation derates (5% on cells and wires), so apply your
-own at the top. The capacitance of an output pin in a model is the block's own wire on that
-port's net, and the output tables count it as part of the load, so your timer must add it to
-the load of your net, as OpenSTA does.
+own at the top.
+
+The capacitance of an output pin in a model is the block's own wire on that port's net, and
+the output tables count it as part of the load, so your timer must add it to the load of
+your net, as OpenSTA does. It is below 15 fF on most outputs. The long wires of the
+buffers listed under Pins give 0.242 pF on ``out_valid``, 0.314 pF on ``scan_out[4]``,
+0.167 pF on ``scan_out[6]`` and 0.101 pF on ``scan_out[7]`` at the slow corner in revision A,
+and 0.236, 0.362, 0.141 and 0.101 pF in revision B.
 
 Each model was written in an OpenROAD session of its own, with only that corner's cell and
 memory Liberty files and that corner's SPEF loaded. With several corners loaded in one
@@ -222,65 +289,68 @@ hold misses at the top. The memories' fast view is the one characterized at -55 
 Clocks
 ------
 
-The table gives the clock arrival at the block's registers, measured from the clock pin
-with an ideal edge. It is the middle of the early and late arrival, with the block's
-derates, from the session that wrote each corner's model. The port registers are the
-registers that an input port reaches or that drive an output port.
+The table gives the clock arrival at the block's registers, measured from the clock pin with
+an ideal edge. It is the middle of the early and late arrival, with the block's derates, from
+the session that wrote each corner's model. The port registers are the registers that an
+input port reaches or that drive an output port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 18 18 18
+   :widths: 10 16 8 20 20 20
 
    * - clock
      - registers
-     - run
+     - revision
      - slow (ns)
      - typical (ns)
      - fast (ns)
    * - ``clk``
      - 52 port registers
-     - r12*, A
-     - 1.667 to 2.165, mean 1.977
-     - 1.115 to 1.478, mean 1.319
-     - 0.792 to 1.072, mean 0.941
+     - A
+     - 2.242 to 2.362, mean 2.323
+     - 1.470 to 1.546, mean 1.522
+     - 1.035 to 1.095, mean 1.076
    * - ``clk``
-     - all 10,128
-     - r12*, A
-     - 1.434 to 2.282, mean 1.907
-     - 0.974 to 1.571, mean 1.268
-     - 0.695 to 1.149, mean 0.896
+     - all 10,145
+     - A
+     - 2.126 to 2.424, mean 2.314
+     - 1.385 to 1.585, mean 1.505
+     - 0.963 to 1.117, mean 1.054
    * - ``bf_clk``
      - 43 port registers
-     - r12*, A
-     - 0.441 to 0.497, mean 0.456
-     - 0.286 to 0.325, mean 0.300
-     - 0.199 to 0.230, mean 0.212
+     - A
+     - 0.433 to 0.454, mean 0.445
+     - 0.278 to 0.296, mean 0.288
+     - 0.192 to 0.208, mean 0.199
    * - ``bf_clk``
      - all 139
-     - r12*, A
-     - 0.439 to 0.519, mean 0.460
-     - 0.284 to 0.345, mean 0.301
-     - 0.197 to 0.247, mean 0.213
+     - A
+     - 0.432 to 0.454, mean 0.445
+     - 0.278 to 0.296, mean 0.288
+     - 0.191 to 0.208, mean 0.199
    * - ``clk``
      - 52 port registers
-     - r11*, B
-     - 2.107 to 2.400, mean 2.246
-     - 1.445 to 1.544, mean 1.474
-     - 1.024 to 1.094, mean 1.043
+     - B
+     - 2.215 to 2.349, mean 2.315
+     - 1.451 to 1.535, mean 1.517
+     - 1.028 to 1.088, mean 1.073
    * - ``bf_clk``
      - 43 port registers
-     - r11*, B
-     - 0.449 to 0.509, mean 0.462
-     - 0.292 to 0.333, mean 0.303
-     - 0.203 to 0.234, mean 0.214
+     - B
+     - 0.435 to 0.454, mean 0.445
+     - 0.280 to 0.295, mean 0.288
+     - 0.193 to 0.207, mean 0.199
 
-Revision B was built on run r11's revision A, whose clock tree is older than r12's, so its
-arrivals differ from those of revision A above. Each model also gives the earliest and the
-latest arrival at the block's registers as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the clock pin, which your clock tree tool can balance
-against. In run r12's models of revision A they are 1.366 to 2.332 ns for ``clk`` and 0.249
-to 0.528 ns for ``bf_clk`` at the slow corner. The ``clk`` pin loads your tree with 0.243 pF
-and the ``bf_clk`` pin with 0.087 pF at the slow corner (r12*).
+Sign-off's clock check puts every port register of revision A within 0.071 ns of the mean
+``clk`` arrival and within 0.012 ns of the mean ``bf_clk`` arrival at the slow corner, against
+the specification's 0.5 ns.
+
+Each model also gives the earliest and the latest clock arrival inside the block as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock port, which your clock
+tree tool can balance against. At the slow corner they are 1.934 to 2.450 ns for ``clk`` and
+0.253 to 0.464 ns for ``bf_clk`` in revision A, and 1.948 to 2.448 ns and 0.252 to 0.465 ns in
+revision B. The ``clk`` pin loads your tree with 0.019 pF at the slow corner, and the
+``bf_clk`` pin with 0.092 pF in revision A and 0.091 pF in revision B.
 
 The two clocks are asynchronous, and every crossing between them inside the block goes
 through a two-stage synchronizer.
@@ -288,18 +358,23 @@ through a two-stage synchronizer.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of 39 TopMetal1 straps,
-4.0 um wide, that run north to south over the full height of the block. The straps of one
-net are 75.6 um apart and the two nets alternate, with the first ``VSS`` strap centered at
-x = 40.08 um and the first ``VDD`` strap at x = 77.88 um. The LEF also lists three short
-TopMetal1 shapes of each net near the east edge and a 1.64 um stub at each end of every
-strap, which makes 120 pin shapes a net. The memories' array supply is joined to ``VDD``
-inside the block.
+``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of TopMetal1 straps,
+4.0 um wide, that run north to south over the full height of the block, 38 of ``VDD`` and 39
+of ``VSS``.
+The straps of one net are 75.6 um apart and the two nets alternate. The ``VSS`` straps are
+centered at x = 35.28 to 2,908.08 um and the ``VDD`` straps at x = 73.08 to 2,870.28 um. Near
+the east edge each net also has three short TopMetal1 straps, at x = 2,917.56 um (``VSS``) and
+x = 2,924.12 um (``VDD``), between y = 634 and 927 um, 1,023 and 1,317 um and 1,450 and
+1,596 um. The LEF also lists a 1.64 um stub at each end of every full-height strap, which
+makes 117 pin shapes for ``VDD`` and 120 for ``VSS``. The memories' array supply is joined to
+``VDD`` inside the block.
 
-Run your chip grid east to west on TopMetal2 across the block and connect it to every strap
-with TopVia2 where they cross. The block's own drop was computed with an ideal source on each
-of the 120 pin shapes of a net, so a strap that your grid does not meet leaves the block
-outside the figures below.
+Run your chip grid east to west on TopMetal2 across the block and connect it with TopVia2
+to every strap where they cross, the short straps near the east edge included. Keep the
+crossings on each strap within 1.9 mm of each other. The specification's power grid budget
+gives the TopMetal1 between your feed points 12 mV, which holds up to that spacing. The
+block's own drop was computed with an ideal source on each pin shape, so a strap that your
+grid does not meet leaves the block outside the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -310,21 +385,21 @@ outside the figures below.
      - ``VSS`` drop
      - share of 3%
      - power
-   * - A, run r11*
-     - 0.137% (1.64 mV)
-     - 0.139% (1.67 mV)
-     - 4.6%
-     - 142.75 mW
-   * - B, run r11*
-     - 0.137% (1.65 mV)
-     - 0.146% (1.75 mV)
-     - 4.9%
-     - 142.99 mW
+   * - A
+     - 0.1125% (1.35 mV)
+     - 0.108% (1.30 mV)
+     - 3.8%
+     - 145.3 mW
+   * - B
+     - not yet measured
+     - not yet measured
+     -
+     - not yet measured
 
-The specification allows 3% of static IR drop on each rail, so about 2.85% of the supply is
-left for your grid and package up to the straps. Sign-off computed the power at the typical
-corner with the activity of the workload testbench, without glitch power. At 1.2 V it is
-about 119 mA on each rail.
+The specification allows 3% of static IR drop on each rail, so about 2.89% of the supply is
+left for your grid and package up to the straps. Sign-off computed the drop and the power at
+the typical corner with the activity of the workload testbench, without glitch power. At
+1.2 V revision A draws about 121 mA on each rail.
 
 TopMetal2
 ---------
@@ -383,28 +458,47 @@ Scan
 Full scan uses eight chains. Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``, and its
 last flop drives the port through a buffer. Chains 0 to 6 hold the ``clk`` domain and chain 7
 the ``bf_clk`` domain, so no chain crosses clocks and none needs a lockup latch. The chains
-were stitched by placement, and the lengths are those of run r11's placement, which run r12
-kept.
+were stitched by placement, and the lengths are those of run r20's placement, which the
+routed ECO and revision B keep.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 20 14
+   :widths: 10 12 30 14 12
 
-   * - chains
+   * - chain
      - clock
      - ports
-     - flops each
-   * - 0 to 5
+     - edge
+     - flops
+   * - 0
      - ``clk``
-     - west edge
-     - 1,447
-   * - 6
+     - ``scan_in[0]``, ``scan_out[0]``
+     - west
+     - 1,451
+   * - 1
      - ``clk``
-     - west edge
-     - 1,446
+     - ``scan_in[1]``, ``scan_out[1]``
+     - west
+     - 1,448
+   * - 2
+     - ``clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - west
+     - 1,449
+   * - 3
+     - ``clk``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - west
+     - 1,450
+   * - 4 to 6
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - west
+     - 1,449 each
    * - 7
      - ``bf_clk``
-     - east edge
+     - ``scan_in[7]``, ``scan_out[7]``
+     - east
      - 139
 
 In the shift mode both clocks run at 20 ns and every port has 8.0 ns on each side of the
@@ -415,9 +509,11 @@ and ``test_mode`` selects the reset ports over the synchronized resets.
 Revisions A and B
 -----------------
 
-Revision B adds aging margin to revision A and makes no functional change. It is an ECO on
-revision A's routed database, with the same RTL, macros, clock tree, outline, pins and
-supply straps. Its constraints are revision A's with a larger hold uncertainty and a lower
+Revision B adds aging margin to revision A and makes no functional change. It is built on
+revision A's final database by revision B's ECO (``flow/revb.tcl``), followed by the
+design-rule ECO (``flow/eco_rules.tcl``) at revision B's limits and the fill
+(``flow/finish.tcl``). It keeps the RTL, macros, clock tree, outline, pins and supply straps
+of revision A. Its constraints are revision A's with a larger hold uncertainty and a lower
 maximum transition, which its SDC views carry and with which its models were written.
 
 .. list-table::
@@ -436,16 +532,17 @@ maximum transition, which its SDC views carry and with which its models were wri
    * - views
      - ``build/flow/handoff``
      - ``build/revb/handoff``
-   * - placed and routed cells, run r11*
-     - 108,084
-     - 108,542
-   * - setup, hold slack at sign-off, run r11*
-     - -0.244 ns, +0.052 ns
-     - -0.049 ns, +0.016 ns
+   * - placed and routed cells
+     - 108,222
+     - 108,548
+   * - setup, hold slack at sign-off
+     - +0.409 ns, +0.035 ns
+     - +0.406 ns, +0.019 ns (60 ps of uncertainty)
 
-Revision B added 458 cells (0.29% of the cell area) and moved 0.32% of the instances in run
-r11. Take every view of the revision that you integrate from its own folder, because the
-netlist, parasitics and models of the two revisions differ.
+In run r20 revision B added 326 cells (3,594 um2, 0.23% of the cell area), resized 613 and
+moved 255 (0.24% of the cells), against its budget of 3% added and 2% moved. Take every view
+of the revision that you integrate from its own folder, because the netlist, parasitics and
+models of the two revisions differ.
 
 Timing the block alone
 ----------------------

@@ -342,9 +342,9 @@ measured because the run stopped before that stage.
    * - r20
      - commit 3963259, clean checkout, ``RECORD=1 make signoff``, from run r19's routed ECO database; revision B from its design-rule ECO on by hand at fdf0e0d (release 1.0)
      - sign-off of both revisions
-     - +0.215 flow's extraction; +0.409 sign-off; revision B +0.212 flow
+     - +0.215 flow's extraction; +0.409 sign-off; revision B +0.406 sign-off
      - 0
-     - +0.035 fast; revision B -0.008 fast, flow
+     - +0.035 fast; revision B +0.019 fast (60 ps)
      - 0
      - 0 router violations, DRC main rules clean, antennas pass
      - 108,222 cells, 52.30%

@@ -106,7 +106,8 @@ RTL comparison (7 of 7), the gate simulation (14 of 14), mutants (28 of 30 over 
 18 of 20 in control, with the survivors of runs/mutants.rst), coverage, clocks (clock-pin
 slew 68.0 ps at the typical corner), the grid, IR drop (0.112%, 1.35 mV), power (145.32 mW at
 the typical corner) and the outline goal (5,731,454 um2). The record figures are in
-runs/signoff.csv.
+runs/signoff.csv, whose revision B rows are still run r18's, because run r20's revision B
+sign-off writes its figures at its end.
 
 The own checks on revision A's database, from ``scripts/signoff.sh``:
 
@@ -139,7 +140,69 @@ capacitance and no port without a buffer.
 Revision B
 ----------
 
-Revision B's sign-off had not finished when this was recorded.
+Revision B's sign-off had not ended when this record was written, about 4,400 s into the
+run, and its verdict is not recorded. By then 18 checks had passed: lock, design, size,
+structure, equivalence, ``frozen``, crossings, the bench (11 of 11), placement, LVS,
+coverage, DRC with the main rules, the grid, parasitics, slack (36 of 36), corners, power and
+antennas. Electrical was open on two pins:
+
+::
+
+   OPEN  electrical   17 of 19 items passed, 3976 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst scan_out[4] 0.828 ns (at most 0.8), u_jacobi/u_ram_v/u_macro/B_DIN[22] 0.6005 ns (at most 0.5952)
+
+``scripts/check_revb.py`` on revision B's database:
+
+::
+
+   check_revb: 108237 cells at the start, 108563 after
+   check_revb: 326 cells added, 3594 um2, 0.23% of 1572348 um2 (at most 3.0%)
+   check_revb: 255 cells moved, 0.24% of the start's cells (at most 2.0%)
+   check_revb: 613 cells resized, 0 removed
+   check_revb: PASS
+
+Revision B's limits before and after its ECO, from run r20's sign-off runs (before: the run
+on revision A's database; after: the run on revision B's, worst slack read from its timing
+reports). Slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - after the ECO
+   * - setup WNS, slow (ns)
+     - +0.409
+     - +0.406
+   * - hold WNS with 60 ps, slow / typical / fast (ns)
+     - +0.109 / +0.073 / +0.015
+     - +0.120 / +0.080 / +0.019
+   * - pins over their slew limit, slow / typical / fast
+     - 307 / 0 / 0
+     - 2 / 0 / 0
+   * - pins over their capacitance limit, every corner
+     - 0
+     - 0
+   * - ports with no buffer
+     - 0
+     - 0
+   * - cells added, resized, moved (``scripts/check_revb.py``)
+     -
+     - 326 (3,594 um2, 0.23% of cell area), 613, 255 (0.24%)
+
+The worst setup path after the ECO, from sign-off's report at the slow corner (slack
++0.4055 ns), starts on the same operand-valid fanout as revision A's:
+
+::
+
+     6  181.4725    0.4866    0.7320    3.2015 v u_wproj/op_valid[4]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     3   32.0769    0.2105    0.3008    3.5024 ^ u_wproj/_11254_/Y (sg13g2_nand2_2)
+     4   80.4155    0.5125    0.5262    4.0286 ^ u_wproj/rebuffer37519/X (sg13g2_buf_1)
+     8   56.7609    0.1930    0.4282    4.4568 ^ u_wproj/place29907/X (sg13g2_buf_2)
+
+Of the two pins left, the memory input is over its own limit by 5 ps, outside the
+strengthening's margin, which is taken from the 0.8 ns design limit. Why ``scan_out[4]``
+is 28 ps over was not traced in this run.
 
 What was not run
 ----------------

@@ -18,11 +18,12 @@ Release 1.0 is the design and flow of commit fdf0e0d, built and taken through si
 r20 (runs/signoff_r20.rst). **The design is not signed off.** The verdicts of run r20:
 
 - revision A: `SIGNOFF FAIL rfi_engine (not signed off): 27 passed; failed: slack; open: electrical`
-- revision B: sign-off running when this was recorded
+- revision B: no verdict recorded; its sign-off had passed 18 checks, among them `slack`, `equiv`,
+  `frozen`, LVS and DRC, and held `electrical` open on two pins when this release was recorded
 
 Run r20 was `RECORD=1 make signoff` on a clean checkout of commit 3963259, with its build
 folder started from run r19's databases through the routed ECO, whose stage inputs are the
-same at that commit. Revision A was built, viewed and signed off there. Revision B's
+same at that commit. Revision A was built, viewed and taken through sign-off there. Revision B's
 design-rule ECO stopped on a name clash with revision A's cells, which commit fdf0e0d
 removes without changing revision A, and revision B's stages from that ECO on, its views
 and its sign-off were then run by hand in the same checkout. `signoff run --release` was
@@ -31,7 +32,9 @@ not run, because misses remain in signoff/pending.
 Revision A misses on one pin: lane 2's `u_ram_re` `B_DIN[10]` reaches 0.698 ns against the
 memory's own 0.595 ns slew limit. Its `slack` check failed only on a pending row that had
 nothing left to hold, since setup now passes (+0.409 ns), and the row is gone.
-Revision B's sign-off had not finished when this was recorded. The figures below come from run r20 unless a row names another run.
+Revision B meets setup (+0.406 ns) and hold with 60 ps (+0.019 ns) at sign-off, and two pins
+miss its 0.8 ns slew limit: the port `scan_out[4]` (0.828 ns) and `u_ram_v` `B_DIN[22]`
+(0.6005 ns against 0.5952 ns). The figures below come from run r20 unless a row names another run.
 
 ## Targets and results
 
@@ -39,9 +42,9 @@ Each figure names the run and commit that gave it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS +0.409 ns; revision B +0.212 ns in the flow's extraction | r20, 3963259 and fdf0e0d |
+| core clock `clk`, slow corner | 7.352 ns | WNS +0.409 ns; revision B +0.406 ns | r20, 3963259 and fdf0e0d |
 | beamformer clock `bf_clk` | 8.0 ns | met | r20, 3963259 |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B -0.008 ns at the fast corner in the flow's extraction | r20, 3963259 and fdf0e0d |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B +0.019 ns | r20, 3963259 and fdf0e0d |
 | update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r20 |
 | power at the workload | none | 145.32 mW at the typical corner | r20, 3963259 |
 | outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r20, 3963259 |
@@ -53,8 +56,8 @@ Each figure names the run and commit that gave it.
 | clock-pin slew at typical | 150 ps | 68.0 ps by sign-off, 70.3 ps by the own check | r20, 3963259, sign-off `clocks` and scripts/check_clocks.tcl |
 | port register skew | 0.5 ns | 0.071 ns | r20, 3963259 |
 | hold buffers | under 10% of cell area | 715 cells, 0.74% of cell area | r20, 3963259 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | 1 memory input over its own 0.595 ns, every other pin within 1.2 ns (missed); revision B not yet measured by sign-off | r20, 3963259 and fdf0e0d |
-| capacitance | Liberty's limits | no pin over; revision B not yet measured by sign-off | r20, 3963259 and fdf0e0d |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | 1 memory input over its own 0.595 ns, every other pin within 1.2 ns (missed); revision B 2 pins over 0.8 ns or their own limit (missed) | r20, 3963259 and fdf0e0d |
+| capacitance | Liberty's limits | no pin over in either revision | r20, 3963259 and fdf0e0d |
 | port buffers | one at each switching port | every port buffered in both revisions | r20, 3963259 and fdf0e0d |
 | static IR drop | 3% per rail | 0.112% (1.35 mV) | r20, 3963259 |
 | routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r20, 3963259 and fdf0e0d |
@@ -133,6 +136,9 @@ without the scan outputs.
   electrical misses: port buffers with the capture flops before placement (runs r15, r16),
   port buffers before placement (b4, b5), the routed ECO at the causes (r19: setup, capacitance
   and port buffers closed) and the design-rule ECO (r20).
+- Revision B misses its 0.8 ns slew limit on `scan_out[4]` (0.828 ns) and on `u_ram_v`
+  `B_DIN[22]` (0.6005 ns against its own 0.5952 ns). Its sign-off had not ended when the
+  release was recorded, so its verdict, IR drop, gate simulation and mutants are not recorded.
 - The routed ECO repairs setup on the placement estimate only: a setup repair on the
   extraction crashed in OpenROAD's resizer (probe e1, runs/r19_routed_eco.rst).
 - The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
