@@ -236,7 +236,9 @@ r18 and r19.
      - minor
      - The routed ECO puts each port's buffer beside its pin, where no other cell moves; the
        port paths had at least 1.4 ns of setup slack.
-     - Run r19: no port without a buffer at sign-off.
+     - Run r19: no port without a buffer at sign-off. The ECO leaves a port that a buffer
+       already drives, and the buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to
+       1,418 um from their pins (run r20, where revision B's ``scan_out[4]`` reaches 0.828 ns).
    * - 26
      - The routed ECO strengthens drivers before its own routing and antenna repair, which
        then lengthen or load some nets again: run r19's final extraction had 22 pins over

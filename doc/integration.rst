@@ -157,7 +157,8 @@ run r20, and each lies within 62 um of its pin. The other 12 already met a buffe
 
 The buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to 1,418 um from their pins, along
 x and y, so these ports carry long wires inside the block (see Port timing). Sign-off's
-port-buffer check found no port that meets logic without a buffer in revision A.
+port-buffer check found no port that meets logic without a buffer in revision A. In
+revision B, ``scan_out[4]`` is 0.028 ns over the 0.8 ns transition limit at the slow corner.
 
 Port timing
 -----------
@@ -360,8 +361,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is a set of TopMetal1 straps,
 4.0 um wide, that run north to south over the full height of the block, 38 of ``VDD`` and 39
-of ``VSS``.
-The straps of one net are 75.6 um apart and the two nets alternate. The ``VSS`` straps are
+of ``VSS``. The straps of one net are 75.6 um apart and the two nets alternate. The ``VSS`` straps are
 centered at x = 35.28 to 2,908.08 um and the ``VDD`` straps at x = 73.08 to 2,870.28 um. Near
 the east edge each net also has three short TopMetal1 straps, at x = 2,917.56 um (``VSS``) and
 x = 2,924.12 um (``VDD``), between y = 634 and 927 um, 1,023 and 1,317 um and 1,450 and

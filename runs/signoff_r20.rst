@@ -201,8 +201,16 @@ The worst setup path after the ECO, from sign-off's report at the slow corner (s
      8   56.7609    0.1930    0.4282    4.4568 ^ u_wproj/place29907/X (sg13g2_buf_2)
 
 Of the two pins left, the memory input is over its own limit by 5 ps, outside the
-strengthening's margin, which is taken from the 0.8 ns design limit. Why ``scan_out[4]``
-is 28 ps over was not traced in this run.
+strengthening's margin, which is taken from the 0.8 ns design limit. ``scan_out[4]`` is
+driven by a buffer that stood on the port before the routed ECO, which therefore left the
+port alone: the buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to 1,418 um from their
+pins (read from both revisions' final databases), and ``scan_out[4]``'s wire is 0.314 pF at
+the slow corner in revision A's model.
+
+Revision B's flow report and its model read-back give hold -0.008 ns at the fast corner
+(``u_ingress/vec_data[213]`` to ``vec_data[468]``, 60 ps), where sign-off's slack check
+passes with +0.019 ns. The design-rule ECO repaired hold on the placement estimate, which
+showed no violation. The difference between the two extractions was not traced.
 
 What was not run
 ----------------

@@ -137,7 +137,10 @@ without the scan outputs.
   port buffers before placement (b4, b5), the routed ECO at the causes (r19: setup, capacitance
   and port buffers closed) and the design-rule ECO (r20).
 - Revision B misses its 0.8 ns slew limit on `scan_out[4]` (0.828 ns) and on `u_ram_v`
-  `B_DIN[22]` (0.6005 ns against its own 0.5952 ns). Its sign-off had not ended when the
+  `B_DIN[22]` (0.6005 ns against its own 0.5952 ns). The routed ECO leaves a port alone when a
+  buffer already drives it, and the buffers of `scan_out[7:0]` and `out_valid` lie up to
+  1,418 um from their pins. Revision B's flow report gives hold -0.008 ns at the fast corner
+  where sign-off gives +0.019 ns; the difference was not traced. Its sign-off had not ended when the
   release was recorded, so its verdict, IR drop, gate simulation and mutants are not recorded.
 - The routed ECO repairs setup on the placement estimate only: a setup repair on the
   extraction crashed in OpenROAD's resizer (probe e1, runs/r19_routed_eco.rst).
