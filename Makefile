@@ -71,7 +71,7 @@ $(STAMPS)/eco: FORCE
 	@python3 flow/stamp.py $@ flow/eco.tcl flow/eco_routing.tcl flow/routing.tcl flow/extract.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(STAMPS)/eco_rules: FORCE
-	@python3 flow/stamp.py $@ flow/eco_rules.tcl flow/eco_routing.tcl flow/routing.tcl flow/extract.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
+	@python3 flow/stamp.py $@ flow/eco_rules.tcl flow/eco_limits.tcl flow/eco_routing.tcl flow/routing.tcl flow/extract.tcl flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
 $(STAMPS)/finish: FORCE
 	@python3 flow/stamp.py $@ flow/finish.tcl flow/final_report.tcl flow/extract.tcl flow/routing.tcl flow/gds.py \
@@ -134,7 +134,7 @@ REVB_BUILD ?= build/revb
 REVB_ENV := env FLOW_BUILD=$(REVB_BUILD) REVISION=B
 
 $(REVB_BUILD)/stamps/revb: FORCE
-	@python3 flow/stamp.py $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/revb.tcl flow/eco_rules.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/revb.tcl flow/eco_rules.tcl flow/eco_limits.tcl \
 	  flow/eco_routing.tcl flow/routing.tcl flow/finish.tcl flow/check_supply.tcl flow/extract.tcl flow/final_report.tcl \
 	  flow/gds.py flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 

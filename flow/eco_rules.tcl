@@ -5,7 +5,8 @@
 # limit, most on nets with diodes that the ECO's antenna repair added, and its ECO left one net over the
 # antenna ratio after three rounds (u_proj/u_gate/net35481, 391.36 against 200 at sign-off). This stage
 # strengthens the drivers that the ECO's extraction puts near the limit, repairs hold on the estimate, and
-# routes the changed nets again, with antenna repair at a margin as revision B's ECO has it. Revision A
+# routes the changed nets again, with antenna repair at a margin as revision B's ECO has it. Memory input pins
+# and output ports, which that strengthening does not reach, are repaired by flow/eco_limits.tcl. Revision A
 # reads the timing ECO's database, revision B its own ECO's (flow/revb.tcl), each in its build folder.
 
 source flow/load.tcl
@@ -15,6 +16,7 @@ source flow/sdc_guard.tcl
 set ::eco_antenna_margin 30
 set ::eco_antenna_rounds 5
 source flow/eco_routing.tcl
+source flow/eco_limits.tcl
 read_db $build/eco.odb
 
 # Revision B's transition limit of 0.8 ns is strengthened from 15% below it and its hold, with 60 ps of
@@ -45,7 +47,9 @@ set block [ord::get_db_block]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 puts "eco_rules: $slew_violations slew and $cap_violations capacitance violations"
-if {$slew_violations == 0 && $cap_violations == 0} {
+# Memory input pins and output ports near their own limits, read before any edit (flow/eco_limits.tcl)
+set limited [limited_pins $limit $margin $prefix]
+if {$slew_violations == 0 && $cap_violations == 0 && [llength $limited] == 0} {
   puts "eco_rules: the design rules hold, nothing to repair"
   write_db $build/eco_rules.odb
   exit
@@ -67,6 +71,9 @@ foreach inst [$block getInsts] {
   }
 }
 strengthen_drivers $limit $margin $prefix
+# Repeaters at most 400 um apart: revision B's scan_out[4] read 0.732 ns on its extraction with a drive-4
+# buffer 1,175 um from the pin, where the wire's own delay sets the slew
+repair_limited_pins $limited 400 $prefix
 foreach inst $held {
   $inst setDoNotTouch 1
 }
