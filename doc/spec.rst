@@ -704,6 +704,17 @@ the drivers within 30% of the limit, repairs hold, and routes the changed nets w
 repair at a 30% margin for up to five rounds. Revision B runs the same stage after its own
 ECO, with its 0.8 ns limit, a 15% margin and its 60 ps of hold uncertainty.
 
+The same stage applies its margin to two kinds of pin that the strengthening does not reach
+(``flow/eco_limits.tcl``). A memory's input pins have their own limit of 0.5952 ns at the
+slow corner, read from the memory's Liberty view, and a driver whose memory pin lies within
+the margin of that limit gets a stronger variant or a buffer beside it. An output port within
+the margin of the design limit gets repeaters at most 400 um apart on the straight line from
+its driver to its pin, because on a wire that long the wire's own resistance and capacitance
+set the slew: revision B's ``scan_out[4]`` read 0.732 ns on its extraction of run r20 with a
+drive-4 buffer 1,175 um from the pin. The stage routes every net again inside its guides,
+and an unchanged net can come out slower: run r20's ``B_DIN[10]`` of lane 2's ``u_ram_re``
+went from 0.531 ns on the extraction before the stage to 0.698 ns after it.
+
 Every repair estimates the nets that it changes from placement, and the estimate reads
 shorter than the router's wire on a detoured net. Each stage therefore starts from the
 extraction of the database before it, and the margins cover the rest.
