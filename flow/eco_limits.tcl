@@ -249,3 +249,146 @@ proc repair_limited_pins {items spacing prefix} {
   estimate_parasitics -placement
   return [expr {$swapped + $buffered + $repeated}]
 }
+
+# Return the signal nets whose farthest load lies more than spacing um from the driver and whose slew at
+# a load lies within margin percent of the limit, each as {driver loads}, with the antenna diodes left out
+# of the loads. The slews are read before any edit. Run r21's revision B left one such net,
+# u_accum/net34369, a drive-4 buffer beside its driver feeding one operand-select multiplexer in each of
+# three accumulator lanes between 378 and 775 um away: 0.84 ns on revision B's extraction before this
+# stage, and 1.06 ns after the stage had strengthened its driver, routed it again and put seven antenna
+# diodes on it. Nets that cross the die sit wire-limited under revision B's 0.8 ns limit.
+proc long_nets {limit margin spacing prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set reach [expr {$spacing * $dbu}]
+  set items {}
+  set report [open [file join $::reports ${prefix}_long_nets.txt] w]
+  puts $report [format "%-60s %8s %8s %6s" net slew reach loads]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found lx ly
+      set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "" || $pin eq "NULL"} {
+        error "long_nets: the timer has no pin $name"
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $threshold} {
+      lappend items [list $driver $loads]
+      puts $report [format "%-60s %8.3f %8.0f %6d" [$net getName] $worst [expr {$far / $dbu}] [llength $loads]]
+    }
+  }
+  close $report
+  puts "$prefix: [llength $items] nets longer than $spacing um within $margin% of the $limit ns limit"
+  return $items
+}
+
+# Give each load of the nets that long_nets returned that lies more than spacing um from the net's present
+# driver a chain of repeaters at most spacing um apart on the straight line to it, and put each antenna
+# diode of the net on the net of the load nearest to it. Return the number of repeaters.
+proc repeat_long_nets {items spacing prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set core [$block getCoreArea]
+  set report [open [file join $::reports ${prefix}_long_nets.txt] a]
+  set count 0
+  set index 0
+  foreach item $items {
+    lassign $item original loads
+    # The loads' net now, which a strengthening before this may have moved behind a new buffer
+    set net [[lindex $loads 0] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
+      puts $report "  [$net getName]: left, no single driver that may change"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    # Each sink, a load or a chain's first repeater, with the place of what it stands for
+    set sinks {}
+    foreach load $loads {
+      if {[$load getNet] ne $net} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] lx ly
+      set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+      set repeaters [expr {int(ceil($length / $spacing)) - 1}]
+      if {$repeaters < 1} {
+        lappend sinks $load $lx $ly
+        continue
+      }
+      set previous $net
+      for {set i 0} {$i < $repeaters} {incr i} {
+        set buffer [odb::dbInst_create $block $master ${prefix}_long_repeater_$count]
+        set next [odb::dbNet_create $block ${prefix}_long_net_$count]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $next
+        set fraction [expr {double($i + 1) / ($repeaters + 1)}]
+        set x [expr {round($dx + ($lx - $dx) * $fraction)}]
+        set y [expr {round($dy + ($ly - $dy) * $fraction)}]
+        lassign [outside_memories $x $y $width $height] x y
+        set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts $report "  [$net getName]: [$buffer getName] at [expr {$x / $dbu}] [expr {$y / $dbu}] um towards\
+          [[$load getInst] getName], [format %.0f $length] um from the driver"
+        set previous $next
+        incr count
+      }
+      $load disconnect
+      $load connect $previous
+      lappend sinks $load $lx $ly
+    }
+    # Each diode goes to the net of its nearest load, so that no wire runs to a diode far from its load
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] ax ay
+      set best $net
+      set nearest -1
+      foreach {load lx ly} $sinks {
+        set distance [expr {abs($lx - $ax) + abs($ly - $ay)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+          set best [$load getNet]
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+      }
+    }
+    incr index
+  }
+  close $report
+  puts "$prefix: $count repeaters on $index long nets"
+  estimate_parasitics -placement
+  return $count
+}

@@ -23,10 +23,13 @@ read_db $build/eco.odb
 # uncertainty in its constraints, from 0.01 ns, as in its own ECO
 # Revision B names its new cells and nets apart, because its database already holds revision A's.
 # With revision A's prefix, run r20's revision B stopped on the first new net (ODB-0440).
+# Revision B also gives long nets repeaters (flow/eco_limits.tcl): under its 0.8 ns limit a net of 500 um
+# or more is wire-limited whatever drives it. Revision A's 1.2 ns leaves room for the wire, and run r21's
+# revision A had no pin over its limit, so it has no long-net repair (a spacing of 0).
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
-  lassign {0.8 15 0.01 revb_rules} limit margin hold_margin prefix
+  lassign {0.8 15 0.01 revb_rules 400} limit margin hold_margin prefix long_spacing
 } else {
-  lassign {1.2 30 0.05 eco_rules} limit margin hold_margin prefix
+  lassign {1.2 30 0.05 eco_rules 0} limit margin hold_margin prefix long_spacing
 }
 read_corners
 set_parasitics {slow fast}
@@ -49,7 +52,11 @@ set cap_violations [sta::max_capacitance_violation_count]
 puts "eco_rules: $slew_violations slew and $cap_violations capacitance violations"
 # Memory input pins and output ports near their own limits, read before any edit (flow/eco_limits.tcl)
 set limited [limited_pins $limit $margin $prefix]
-if {$slew_violations == 0 && $cap_violations == 0 && [llength $limited] == 0} {
+set long {}
+if {$long_spacing > 0} {
+  set long [long_nets $limit $margin $long_spacing $prefix]
+}
+if {$slew_violations == 0 && $cap_violations == 0 && [llength $limited] == 0 && [llength $long] == 0} {
   puts "eco_rules: the design rules hold, nothing to repair"
   write_db $build/eco_rules.odb
   exit
@@ -74,6 +81,9 @@ strengthen_drivers $limit $margin $prefix
 # Repeaters at most 400 um apart: revision B's scan_out[4] read 0.732 ns on its extraction with a drive-4
 # buffer 1,175 um from the pin, where the wire's own delay sets the slew
 repair_limited_pins $limited 400 $prefix
+if {$long_spacing > 0} {
+  repeat_long_nets $long $long_spacing $prefix
+}
 foreach inst $held {
   $inst setDoNotTouch 1
 }
