@@ -25,11 +25,14 @@ read_db $build/eco.odb
 # With revision A's prefix, run r20's revision B stopped on the first new net (ODB-0440).
 # Revision B also gives long nets repeaters (flow/eco_limits.tcl): under its 0.8 ns limit a net of 500 um
 # or more is wire-limited whatever drives it. Revision A's 1.2 ns leaves room for the wire, and run r21's
-# revision A had no pin over its limit, so it has no long-net repair (a spacing of 0).
+# revision A had no pin over its limit, so it has no long-net repair (a spacing of 0). The long nets'
+# margin is 30%, because this stage routes every net again and an unchanged long net came out about 30%
+# slower: u_accum/net34238 went from 0.653 to 0.860 ns in run r22's revision B, and lane 2's u_ram_re
+# B_DIN[10] from 0.531 to 0.698 ns in run r20's revision A.
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
-  lassign {0.8 15 0.01 revb_rules 400} limit margin hold_margin prefix long_spacing
+  lassign {0.8 15 0.01 revb_rules 400 30} limit margin hold_margin prefix long_spacing long_margin
 } else {
-  lassign {1.2 30 0.05 eco_rules 0} limit margin hold_margin prefix long_spacing
+  lassign {1.2 30 0.05 eco_rules 0 0} limit margin hold_margin prefix long_spacing long_margin
 }
 read_corners
 set_parasitics {slow fast}
@@ -54,7 +57,7 @@ puts "eco_rules: $slew_violations slew and $cap_violations capacitance violation
 set limited [limited_pins $limit $margin $prefix]
 set long {}
 if {$long_spacing > 0} {
-  set long [long_nets $limit $margin $long_spacing $prefix]
+  set long [long_nets $limit $long_margin $long_spacing $prefix]
 }
 if {$slew_violations == 0 && $cap_violations == 0 && [llength $limited] == 0 && [llength $long] == 0} {
   puts "eco_rules: the design rules hold, nothing to repair"
