@@ -6,8 +6,8 @@ row gives the failing case, its severity, the fix or the reason for none, and th
 test or flow step that covers it. Bench runs are named by their ``+test`` plusarg. Rows 11
 to 14 come from a second reading of the plan, rows 15 and 16 from the first implementation, and rows 17 to 19 from the
 review of the outline and the clock distribution after the first full pass, rows 20 and
-21 from the closure runs' worst paths, and rows 22 to 26 from the routed ECO's misses in runs
-r18 and r19.
+21 from the closure runs' worst paths, rows 22 to 26 from the routed ECO's misses in runs
+r18 and r19, and rows 27 and 28 from the slew misses of runs r20 to r22.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +250,23 @@ r18 and r19.
      - Run r20: antennas pass, and one pin stays over its limit at sign-off, a memory input
        over its own 0.595 ns, which the strengthening's margin does not reach
        (runs/signoff_r20.rst).
+   * - 27
+     - The routed ECOs take their strengthening margin from the design's transition limit. A
+       memory's input pins have their own 0.5952 ns limit, which got no margin, and ports
+       were passed over: run r20 left lane 2's ``u_ram_re`` ``B_DIN[10]`` at 0.698 ns in
+       revision A, and ``u_ram_v`` ``B_DIN[22]`` and ``scan_out[4]`` in revision B.
+     - minor
+     - The design-rule ECO reads memory input pins against their own limit and output ports
+       against the design limit, both with its margin, before any edit
+       (``flow/eco_limits.tcl``), and gives a port far from its driver repeaters.
+     - Run r21: revision A ``SIGNOFF PASS``; no memory input or port over its limit in either
+       revision (runs/signoff_r21.rst).
+   * - 28
+     - Under revision B's 0.8 ns limit a net longer than about 400 um is wire-limited whatever
+       drives it, and the design-rule ECO, which routes every net again inside its guides,
+       left an unchanged long net about 30% slower than the extraction it had read: run
+       r21's revision B had 11 pins over 0.8 ns on one net, run r22's 6 on another.
+     - minor
+     - Revision B's design-rule ECO gives each far load of a long net within 30% of the limit
+       a chain of repeaters at most 400 um apart.
+     - Open: REVIEW_R23 (``signoff/pending``, runs/signoff_r21.rst).

@@ -348,6 +348,33 @@ measured because the run stopped before that stage.
      - 0
      - 0 router violations, DRC main rules clean, antennas pass
      - 108,222 cells, 52.30%
+   * - r21
+     - commit 24403b2 (fc43f06 for sign-off), clean checkout, ``RECORD=1 make signoff``, from run r20's routed ECO database (release 1.1)
+     - sign-off of both revisions, every stage under make
+     - +0.204 flow's extraction; +0.397 sign-off; revision B RUNS_R21_B
+     - 0
+     - +0.035 fast; revision B RUNS_R21_BHOLD
+     - 0
+     - 0 router violations, DRC main rules clean, antennas pass; revision A ``SIGNOFF PASS``
+     - 108,265 cells, 52.31%
+   * - r22
+     - commit a54a16a, revision B's design-rule ECO and later stages by hand on run r21's databases
+     - revision B's final database; sign-off stopped after it started
+     - +0.176 flow's extraction
+     - 0
+     - -0.009 fast, flow (60 ps)
+     - 0
+     - 0 router violations; 6 pins over 0.8 ns in the flow's extraction
+     - 108,694 cells
+   * - r23
+     - commit 788d2ea, as r22 with the long nets from 30% below the limit
+     - revision B's sign-off
+     - +0.196 flow's extraction; RUNS_R23_SETUP
+     - 0
+     - -0.005 fast, flow (60 ps); RUNS_R23_HOLD
+     - 0
+     - 0 router violations; RUNS_R23_SLEW
+     - 109,100 cells, 0.68% added
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -361,4 +388,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``k9_clock_distribution.rst`` (k1 to k9, c1), ``p3_congestion.rst`` (b4, p3, k10),
 ``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10), ``signoff_r18.rst``
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
-r19) and ``signoff_r20.rst`` (r20, release 1.0).
+r19), ``signoff_r20.rst`` (r20, release 1.0) and ``signoff_r21.rst`` (r21, release 1.1,
+and r22, r23).
