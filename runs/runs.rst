@@ -351,9 +351,9 @@ measured because the run stopped before that stage.
    * - r21
      - commit 24403b2 (fc43f06 for sign-off), clean checkout, ``RECORD=1 make signoff``, from run r20's routed ECO database (release 1.1)
      - sign-off of both revisions, every stage under make
-     - +0.204 flow's extraction; +0.397 sign-off; revision B RUNS_R21_B
+     - +0.204 flow's extraction; +0.397 sign-off; revision B +0.404 sign-off, ``SIGNOFF OPEN`` (11 pins over 0.8 ns)
      - 0
-     - +0.035 fast; revision B RUNS_R21_BHOLD
+     - +0.035 fast; revision B +0.012 fast (60 ps)
      - 0
      - 0 router violations, DRC main rules clean, antennas pass; revision A ``SIGNOFF PASS``
      - 108,265 cells, 52.31%

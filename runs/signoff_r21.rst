@@ -142,7 +142,74 @@ driver of ``u_accum/net34369``, which feeds one operand-select multiplexer in ea
 seven antenna diodes that the stage's antenna repair put on it. A stronger driver does not
 cure a wire-limited net.
 
-REVB_R21_SIGNOFF
+Revision B's sign-off ended:
+
+::
+
+   OPEN  electrical   17 of 19 items passed, 2313 s
+           fail slew/func/slow_1p08V_125C: 11 pins over; worst ANTENNA_489/A 1.048 ns (at most 0.8), ANTENNA_487/A 1.048 ns (at most 0.8)
+   PASS  slack        36 of 36 items passed, 2316 s
+   SIGNOFF OPEN rfi_engine_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+Every other check passed, among them equivalence, ``frozen``, LVS, DRC with the main rules,
+antennas, the gate simulation, mutants (the same survivors), power (145.57 mW at the
+typical corner) and IR drop (0.116%, 1.39 mV). ``scripts/check_revb.py`` on revision B's
+database:
+
+::
+
+   check_revb: 108280 cells at the start, 108620 after
+   check_revb: 340 cells added, 3554 um2, 0.23% of 1573381 um2 (at most 3.0%)
+   check_revb: 256 cells moved, 0.24% of the start's cells (at most 2.0%)
+   check_revb: 625 cells resized, 0 removed
+   check_revb: PASS
+
+Revision B's limits before and after its ECO, from run r21's sign-off runs (before: the run
+on revision A's database; after: the run on revision B's). Slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - after the ECO
+   * - setup WNS, slow (ns)
+     - +0.397
+     - +0.404
+   * - hold WNS with 60 ps, slow / typical / fast (ns)
+     - +0.108 / +0.076 / +0.015
+     - +0.101 / +0.065 / +0.012
+   * - pins over their slew limit, slow / typical / fast
+     - 353 / 0 / 0
+     - 11 / 0 / 0
+   * - pins over their capacitance limit, every corner
+     - 0
+     - 0
+   * - ports with no buffer
+     - 0
+     - 0
+   * - cells added, resized, moved (``scripts/check_revb.py``)
+     -
+     - 340 (3,554 um2, 0.23% of cell area), 625, 256 (0.24%)
+
+The worst setup path after the ECO, from sign-off's report at the slow corner (slack
++0.4038 ns), runs from the accumulator's sequence select through its fanout buffers into
+lane 0's operand register:
+
+::
+
+     4   33.4308    0.2262    0.4648    3.0298 ^ u_accum/seq_buffer$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     7  280.7846    0.1138    0.2265    3.2563 ^ u_accum/place34286/X (sg13g2_buf_16)
+     7   41.5374    0.1483    0.4274    3.6837 ^ u_accum/place34285/X (sg13g2_buf_2)
+     8   75.1667    0.4790    0.4865    4.1702 ^ u_accum/place34284/X (sg13g2_buf_1)
+     7   64.0391    0.4106    0.5290    4.6992 ^ u_accum/place34282/X (sg13g2_buf_1)
+     8  160.6458    0.5186    0.6813    5.3805 ^ u_accum/_3001_/X (sg13g2_mux2_2)
+   ...
+     1   17.6197    0.1374    0.4209    8.6953 ^ u_accum/u_lane0/_7624_/X (sg13g2_mux2_1)
+                    0.1374    0.0019    8.6973 ^ u_accum/u_lane0/op_b[0][1]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+``scripts/signoff.sh`` ended with 14 passed and 0 failed, since it accepts an ``OPEN``
+verdict whose misses stand in ``signoff/pending``.
 
 Run r22: repeaters on revision B's long nets
 --------------------------------------------

@@ -21,7 +21,7 @@ The verdicts of run r21:
 
 - revision A: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
 - RELEASE_A_LINE
-- REVB_R21_LINE
+- revision B: `SIGNOFF OPEN rfi_engine_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record`
 
 Run r21 started on a clean checkout of commit 24403b2, whose build folder held run r20's
 databases through the routed ECO (the stages compare their inputs' content, and those were
@@ -46,9 +46,9 @@ sign-off; "flow" marks the flow's own extraction.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS +0.397 ns; revision B REVB_SETUP | r21, 24403b2 |
+| core clock `clk`, slow corner | 7.352 ns | WNS +0.397 ns; revision B +0.404 ns | r21, 24403b2 |
 | beamformer clock `bf_clk` | 8.0 ns | met | r21, 24403b2 |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B REVB_HOLD | r21, 24403b2 |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B +0.012 ns | r21, 24403b2 |
 | update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r21 |
 | power at the workload | none | 145.39 mW at the typical corner | r21, 24403b2 |
 | outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r21, 24403b2 |
