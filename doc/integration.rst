@@ -8,14 +8,13 @@ pair on TopMetal1 and all of its signal pins on Metal3 on the west and east edge
 it from its abstract LEF, time the chip around it with its Liberty models, and merge its GDS
 into the chip layout. TopMetal2 over the block belongs to you.
 
-Every measured figure below comes from run r20, which built revision A, revision B and the
-views of both with ``make signoff`` at commit 3963259, and ran the sign-off of both
-(revision B's had not ended when this guide was written). Revision
-B's design-rule ECO stopped in that run on a net name that revision A's had already used
-(ODB-0440), so its design-rule ECO, fill, views and sign-off were run again on the same ECO
-database at commit fdf0e0d, which names revision B's cells and nets apart. The outline, the
-pin places and the supply straps are set by the floorplan and power grid scripts, and revision
-B keeps those of revision A.
+Every measured figure below comes from run r21, in which ``make signoff`` built revision A,
+revision B and the views of both at commit 24403b2 and ran the sign-off of both. Every stage
+of both revisions ran under make at that commit. The run started from run r20's databases
+through the routed ECO, whose inputs are the same at that commit, so its stages ran from the
+design-rule ECO on. The sign-off runs began at commit fc43f06, which changes only the list of
+open sign-off items. The outline, the pin places and the supply straps are set by the
+floorplan and power grid scripts, and revision B keeps those of revision A.
 
 Hand-off views
 --------------
@@ -88,16 +87,17 @@ not judged, because sign-off judges it.
 the GDS, a missing pin, a renamed port, a truncated netlist, model, SPEF or GDS, a SPEF that
 ends early, a fast model with slow delays, an unknown SPEF net and an SDC name that matches
 nothing) and fails unless every check fails for the expected reason. It needs a routed
-database, so ``make signoff`` runs it and ``make ci`` does not. In run r20 all 14 damaged
+database, so ``make signoff`` runs it and ``make ci`` does not. In run r21 all 14 damaged
 copies were caught.
 
-The read-back of run r20's views timed the functional mode as the flow's final report of
-each revision did. Revision A has +0.215 ns of setup slack at the slow corner, on the weight
-projection's operand-valid fanout, and +0.021 ns of hold slack at the fast corner. Revision B
-has +0.212 ns of setup slack and -0.008 ns of hold slack at the fast corner, on one path
-between two registers of the ingress's vector buffers (``u_ingress/vec_data``). Sign-off's own
-timing of revision A gave +0.409 ns of setup slack at the slow corner, on the same fanout,
-and +0.035 ns of hold slack at the fast corner.
+The read-back of run r21's views timed the functional mode as the flow's final report of
+each revision did. Revision A has +0.204 ns of setup slack at the slow corner, on the weight
+projection's operand-valid fanout, and +0.019 ns of hold slack at the fast corner. Revision B
+has +0.252 ns of setup slack at the slow corner, on the accumulator's sequence-buffer select,
+and -0.016 ns of hold slack at the fast corner (-0.032 ns in total, over four endpoints in the
+flow's report). The worst of these is a path between two registers of the ingress's vector
+buffers (``u_ingress/vec_data``). Sign-off's own timing of revision A gave +0.397 ns of setup
+slack at the slow corner, on the same fanout, and +0.035 ns of hold slack at the fast corner.
 
 Pins
 ----
