@@ -103,7 +103,7 @@ Pins
 ----
 
 Every signal pin is a 0.2 um wide Metal3 shape on the west or the east edge, 0.72 um deep.
-The table was typed from the ``make handoff`` read-back of run r20's abstract, which prints
+The table was typed from the ``make handoff`` read-back of run r21's abstract, which prints
 each side's pins. Revision B's abstract is the same as revision A's apart from its first
 line.
 
@@ -134,8 +134,9 @@ The east pins lie in the channel between the two output buffer memories, which f
 No pin is on the north or the south edge.
 
 Every port meets a buffer inside the block in both revisions, so no port pin connects
-straight to logic. The routed ECO placed an ``sg13g2_buf_4`` beside the pin of 90 ports in
-run r20, and each lies within 62 um of its pin. The other 12 already met a buffer:
+straight to logic. The routed ECO placed an ``sg13g2_buf_4`` beside the pin of 90 ports, and
+in run r21 each lies within 62 um of its pin in both revisions. The other 12 already met a
+buffer:
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +157,9 @@ run r20, and each lies within 62 um of its pin. The other 12 already met a buffe
      - a buffer of the design repair, placed at the egress's ``out_valid`` register
 
 The buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to 1,418 um from their pins, along
-x and y, so these ports carry long wires inside the block (see Port timing). Sign-off's
-port-buffer check found no port that meets logic without a buffer in revision A. In
-revision B, ``scan_out[4]`` is 0.028 ns over the 0.8 ns transition limit at the slow corner.
+x and y, so these ports carry long wires inside the block (see Port timing). In run r21,
+sign-off's port-buffer check found no port that meets logic without a buffer, and no port
+over its transition limit, in either revision.
 
 Port timing
 -----------
@@ -202,7 +203,7 @@ wires inside the block are bounded to 3.0 ns so that a release reaches the synch
 within one cycle. ``scan_en`` and ``test_mode`` are static in the functional mode.
 
 The models give the block's side of these budgets against the clock port. The next table
-was read from run r20's models, as the largest setup and hold value of each group and the
+was read from run r21's models, as the largest setup and hold value of each group and the
 range of clock-to-output delays with 10 fF on your side of the pin.
 
 .. list-table::
@@ -218,51 +219,51 @@ range of clock-to-output delays with 10 fF on your side of the pin.
    * - ``in_*``
      - A
      - setup, hold (ns)
-     - -0.329, 1.602
-     - -0.281, 1.056
-     - -0.274, 0.762
+     - -0.340, 1.625
+     - -0.287, 1.069
+     - -0.278, 0.770
    * - ``in_*``
      - B
      - setup, hold (ns)
-     - -0.367, 1.624
-     - -0.303, 1.069
-     - -0.289, 0.769
+     - -0.346, 1.653
+     - -0.291, 1.090
+     - -0.282, 0.786
    * - ``bf_rd_en``, ``bf_rd_addr``
      - A
      - setup, hold (ns)
-     - 0.726, -0.523
-     - 0.434, -0.313
-     - 0.274, -0.195
+     - 0.731, -0.524
+     - 0.437, -0.314
+     - 0.275, -0.195
    * - ``bf_rd_en``, ``bf_rd_addr``
      - B
      - setup, hold (ns)
-     - 0.711, -0.525
-     - 0.426, -0.316
-     - 0.270, -0.197
+     - 0.706, -0.520
+     - 0.423, -0.312
+     - 0.268, -0.194
    * - ``out_*``
      - A
      - clock to output (ns)
-     - 2.869 to 3.340
-     - 1.856 to 2.151
-     - 1.295 to 1.487
+     - 2.872 to 3.448
+     - 1.858 to 2.195
+     - 1.296 to 1.497
    * - ``out_*``
      - B
      - clock to output (ns)
-     - 2.860 to 3.374
-     - 1.851 to 2.167
-     - 1.291 to 1.494
+     - 2.871 to 3.357
+     - 1.858 to 2.158
+     - 1.296 to 1.490
    * - ``bf_rd_data``
      - A
      - clock to output (ns)
-     - 0.965 to 1.358
-     - 0.615 to 0.835
-     - 0.416 to 0.542
+     - 0.966 to 1.385
+     - 0.615 to 0.853
+     - 0.417 to 0.554
    * - ``bf_rd_data``
      - B
      - clock to output (ns)
-     - 0.964 to 1.355
-     - 0.614 to 0.834
-     - 0.416 to 0.542
+     - 0.969 to 1.399
+     - 0.617 to 0.861
+     - 0.418 to 0.559
 
 The hold values of the ingress inputs are large because the core clock reaches its port
 registers about 2.3 ns after the ``clk`` pin at the slow corner. Your clock tree must deliver
@@ -278,9 +279,9 @@ own at the top.
 The capacitance of an output pin in a model is the block's own wire on that port's net, and
 the output tables count it as part of the load, so your timer must add it to the load of
 your net, as OpenSTA does. It is below 15 fF on most outputs. The long wires of the
-buffers listed under Pins give 0.242 pF on ``out_valid``, 0.314 pF on ``scan_out[4]``,
-0.167 pF on ``scan_out[6]`` and 0.101 pF on ``scan_out[7]`` at the slow corner in revision A,
-and 0.236, 0.362, 0.141 and 0.101 pF in revision B.
+buffers listed under Pins give 0.241 pF on ``out_valid``, 0.320 pF on ``scan_out[4]``,
+0.171 pF on ``scan_out[6]`` and 0.101 pF on ``scan_out[7]`` at the slow corner in revision A,
+and 0.285, 0.311, 0.166 and 0.102 pF in revision B.
 
 Each model was written in an OpenROAD session of its own, with only that corner's cell and
 memory Liberty files and that corner's SPEF loaded. With several corners loaded in one
