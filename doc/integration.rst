@@ -309,50 +309,50 @@ input port reaches or that drive an output port.
    * - ``clk``
      - 52 port registers
      - A
-     - 2.242 to 2.362, mean 2.323
-     - 1.470 to 1.546, mean 1.522
-     - 1.035 to 1.095, mean 1.076
+     - 2.247 to 2.361, mean 2.324
+     - 1.473 to 1.545, mean 1.523
+     - 1.035 to 1.097, mean 1.077
    * - ``clk``
      - all 10,145
      - A
-     - 2.126 to 2.424, mean 2.314
-     - 1.385 to 1.585, mean 1.505
-     - 0.963 to 1.117, mean 1.054
+     - 2.129 to 2.427, mean 2.311
+     - 1.386 to 1.587, mean 1.503
+     - 0.964 to 1.119, mean 1.053
    * - ``bf_clk``
      - 43 port registers
      - A
-     - 0.433 to 0.454, mean 0.445
-     - 0.278 to 0.296, mean 0.288
-     - 0.192 to 0.208, mean 0.199
+     - 0.435 to 0.454, mean 0.446
+     - 0.280 to 0.296, mean 0.289
+     - 0.193 to 0.208, mean 0.200
    * - ``bf_clk``
      - all 139
      - A
-     - 0.432 to 0.454, mean 0.445
-     - 0.278 to 0.296, mean 0.288
-     - 0.191 to 0.208, mean 0.199
+     - 0.434 to 0.454, mean 0.446
+     - 0.279 to 0.297, mean 0.288
+     - 0.192 to 0.209, mean 0.199
    * - ``clk``
      - 52 port registers
      - B
-     - 2.215 to 2.349, mean 2.315
-     - 1.451 to 1.535, mean 1.517
-     - 1.028 to 1.088, mean 1.073
+     - 2.218 to 2.367, mean 2.324
+     - 1.454 to 1.549, mean 1.522
+     - 1.031 to 1.090, mean 1.076
    * - ``bf_clk``
      - 43 port registers
      - B
-     - 0.435 to 0.454, mean 0.445
-     - 0.280 to 0.295, mean 0.288
-     - 0.193 to 0.207, mean 0.199
+     - 0.439 to 0.459, mean 0.450
+     - 0.283 to 0.298, mean 0.291
+     - 0.194 to 0.209, mean 0.201
 
-Sign-off's clock check puts every port register of revision A within 0.071 ns of the mean
-``clk`` arrival and within 0.012 ns of the mean ``bf_clk`` arrival at the slow corner, against
+Sign-off's clock check puts every port register of revision A within 0.065 ns of the mean
+``clk`` arrival and within 0.011 ns of the mean ``bf_clk`` arrival at the slow corner, against
 the specification's 0.5 ns.
 
 Each model also gives the earliest and the latest clock arrival inside the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock port, which your clock
-tree tool can balance against. At the slow corner they are 1.934 to 2.450 ns for ``clk`` and
-0.253 to 0.464 ns for ``bf_clk`` in revision A, and 1.948 to 2.448 ns and 0.252 to 0.465 ns in
+tree tool can balance against. At the slow corner they are 1.932 to 2.454 ns for ``clk`` and
+0.253 to 0.464 ns for ``bf_clk`` in revision A, and 1.943 to 2.446 ns and 0.253 to 0.469 ns in
 revision B. The ``clk`` pin loads your tree with 0.019 pF at the slow corner, and the
-``bf_clk`` pin with 0.092 pF in revision A and 0.091 pF in revision B.
+``bf_clk`` pin with 0.092 pF in revision A and 0.096 pF in revision B.
 
 The two clocks are asynchronous, and every crossing between them inside the block goes
 through a two-stage synchronizer.
