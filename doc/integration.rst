@@ -387,10 +387,10 @@ grid does not meet leaves the block outside the figures below.
      - share of 3%
      - power
    * - A
-     - 0.1125% (1.35 mV)
+     - 0.113% (1.35 mV)
      - 0.108% (1.30 mV)
      - 3.8%
-     - 145.3 mW
+     - 145.4 mW
    * - B
      - not yet measured
      - not yet measured
@@ -398,9 +398,9 @@ grid does not meet leaves the block outside the figures below.
      - not yet measured
 
 The specification allows 3% of static IR drop on each rail, so about 2.89% of the supply is
-left for your grid and package up to the straps. Sign-off computed the drop and the power at
-the typical corner with the activity of the workload testbench, without glitch power. At
-1.2 V revision A draws about 121 mA on each rail.
+left for your grid and package up to the straps. Sign-off computed the drop and the power in
+run r21 at the typical corner with the activity of the workload testbench, without glitch
+power. At 1.2 V revision A draws about 121 mA on each rail.
 
 TopMetal2
 ---------
@@ -459,8 +459,9 @@ Scan
 Full scan uses eight chains. Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``, and its
 last flop drives the port through a buffer. Chains 0 to 6 hold the ``clk`` domain and chain 7
 the ``bf_clk`` domain, so no chain crosses clocks and none needs a lockup latch. The chains
-were stitched by placement, and the lengths are those of run r20's placement, which the
-routed ECO and revision B keep.
+were stitched by placement, which run r21 took over from run r20, and the lengths are those
+that run r21's scan shift simulation traced in revision A's final database. Revision B keeps
+the chains.
 
 .. list-table::
    :header-rows: 1
@@ -534,14 +535,14 @@ maximum transition, which its SDC views carry and with which its models were wri
      - ``build/flow/handoff``
      - ``build/revb/handoff``
    * - placed and routed cells
-     - 108,222
-     - 108,548
+     - 108,265
+     - 108,605
    * - setup, hold slack at sign-off
-     - +0.409 ns, +0.035 ns
+     - +0.397 ns, +0.035 ns
      - +0.406 ns, +0.019 ns (60 ps of uncertainty)
 
-In run r20 revision B added 326 cells (3,594 um2, 0.23% of the cell area), resized 613 and
-moved 255 (0.24% of the cells), against its budget of 3% added and 2% moved. Take every view
+In run r21 revision B added 340 cells (3,554 um2, 0.23% of the cell area), resized 625 and
+moved 256 (0.24% of the cells), against its budget of 3% added and 2% moved. Take every view
 of the revision that you integrate from its own folder, because the netlist, parasitics and
 models of the two revisions differ.
 
