@@ -9,12 +9,14 @@ it from its abstract LEF, time the chip around it with its Liberty models, and m
 into the chip layout. TopMetal2 over the block belongs to you.
 
 Every measured figure below comes from run r21, in which ``make signoff`` built revision A,
-revision B and the views of both at commit 24403b2 and ran the sign-off of both. Every stage
-of both revisions ran under make at that commit. The run started from run r20's databases
-through the routed ECO, whose inputs are the same at that commit, so its stages ran from the
+revision B and the views of both at commit 24403b2 and ran the sign-off of both. Every stage of
+both revisions ran under make at that commit. The run started from run r20's databases through
+the routed ECO, whose inputs are the same at that commit, so its stages ran from the
 design-rule ECO on. The sign-off runs began at commit fc43f06, which changes only the list of
-open sign-off items. The outline, the pin places and the supply straps are set by the
-floorplan and power grid scripts, and revision B keeps those of revision A.
+open sign-off items. Revision A is signed off. Revision B passed every sign-off check except
+maximum transition, which is still open on one net inside the block (see Revisions A and B).
+The outline, the pin places and the supply straps are set by the floorplan and power grid
+scripts, and revision B keeps those of revision A.
 
 Hand-off views
 --------------
@@ -392,15 +394,15 @@ grid does not meet leaves the block outside the figures below.
      - 3.8%
      - 145.4 mW
    * - B
-     - not yet measured
-     - not yet measured
-     -
-     - not yet measured
+     - 0.112% (1.35 mV)
+     - 0.116% (1.39 mV)
+     - 3.9%
+     - 145.6 mW
 
-The specification allows 3% of static IR drop on each rail, so about 2.89% of the supply is
+The specification allows 3% of static IR drop on each rail, so about 2.88% of the supply is
 left for your grid and package up to the straps. Sign-off computed the drop and the power in
 run r21 at the typical corner with the activity of the workload testbench, without glitch
-power. At 1.2 V revision A draws about 121 mA on each rail.
+power. At 1.2 V either revision draws about 121 mA on each rail.
 
 TopMetal2
 ---------
@@ -539,10 +541,16 @@ maximum transition, which its SDC views carry and with which its models were wri
      - 108,605
    * - setup, hold slack at sign-off
      - +0.397 ns, +0.035 ns
-     - +0.406 ns, +0.019 ns (60 ps of uncertainty)
+     - +0.404 ns, +0.012 ns (60 ps of uncertainty)
+   * - sign-off in run r21
+     - passed
+     - open on maximum transition
 
 In run r21 revision B added 340 cells (3,554 um2, 0.23% of the cell area), resized 625 and
-moved 256 (0.24% of the cells), against its budget of 3% added and 2% moved. Take every view
+moved 256 (0.24% of the cells), against its budget of 3% added and 2% moved. Its sign-off
+found 11 pins over the 0.8 ns transition limit at the slow corner, all on one net inside the
+block that feeds lanes 0, 1 and 3 of the accumulator, with 1.048 ns at the worst. No port is
+among them, and the typical and fast corners have no pin over the limit. Take every view
 of the revision that you integrate from its own folder, because the netlist, parasitics and
 models of the two revisions differ.
 
