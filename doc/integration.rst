@@ -160,8 +160,8 @@ buffer:
 
 The buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to 1,418 um from their pins, along
 x and y, so these ports carry long wires inside the block (see Port timing). In run r21,
-sign-off's port-buffer check found no port that meets logic without a buffer, and no port
-over its transition limit, in either revision.
+sign-off found no port that meets logic without a buffer and no port over its transition
+limit in either revision.
 
 Port timing
 -----------
