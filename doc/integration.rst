@@ -8,14 +8,15 @@ pair on TopMetal1 and all of its signal pins on Metal3 on the west and east edge
 it from its abstract LEF, time the chip around it with its Liberty models, and merge its GDS
 into the chip layout. TopMetal2 over the block belongs to you.
 
-Every measured figure below comes from run r20, which built revision A, revision B and the
-views of both with ``make signoff`` at commit 3963259, and ran the sign-off of both
-(revision B's had not ended when this guide was written). Revision
-B's design-rule ECO stopped in that run on a net name that revision A's had already used
-(ODB-0440), so its design-rule ECO, fill, views and sign-off were run again on the same ECO
-database at commit fdf0e0d, which names revision B's cells and nets apart. The outline, the
-pin places and the supply straps are set by the floorplan and power grid scripts, and revision
-B keeps those of revision A.
+Every measured figure below comes from run r21, in which ``make signoff`` built revision A,
+revision B and the views of both at commit 24403b2 and ran the sign-off of both. Every stage of
+both revisions ran under make at that commit. The run started from run r20's databases through
+the routed ECO, whose inputs are the same at that commit, so its stages ran from the
+design-rule ECO on. The sign-off runs began at commit fc43f06, which changes only the list of
+open sign-off items. Revision A is signed off. Revision B passed every sign-off check except
+maximum transition, which is still open on one net inside the block (see Revisions A and B).
+The outline, the pin places and the supply straps are set by the floorplan and power grid
+scripts, and revision B keeps those of revision A.
 
 Hand-off views
 --------------
@@ -88,22 +89,23 @@ not judged, because sign-off judges it.
 the GDS, a missing pin, a renamed port, a truncated netlist, model, SPEF or GDS, a SPEF that
 ends early, a fast model with slow delays, an unknown SPEF net and an SDC name that matches
 nothing) and fails unless every check fails for the expected reason. It needs a routed
-database, so ``make signoff`` runs it and ``make ci`` does not. In run r20 all 14 damaged
+database, so ``make signoff`` runs it and ``make ci`` does not. In run r21 all 14 damaged
 copies were caught.
 
-The read-back of run r20's views timed the functional mode as the flow's final report of
-each revision did. Revision A has +0.215 ns of setup slack at the slow corner, on the weight
-projection's operand-valid fanout, and +0.021 ns of hold slack at the fast corner. Revision B
-has +0.212 ns of setup slack and -0.008 ns of hold slack at the fast corner, on one path
-between two registers of the ingress's vector buffers (``u_ingress/vec_data``). Sign-off's own
-timing of revision A gave +0.409 ns of setup slack at the slow corner, on the same fanout,
-and +0.035 ns of hold slack at the fast corner.
+The read-back of run r21's views timed the functional mode as the flow's final report of
+each revision did. Revision A has +0.204 ns of setup slack at the slow corner, on the weight
+projection's operand-valid fanout, and +0.019 ns of hold slack at the fast corner. Revision B
+has +0.252 ns of setup slack at the slow corner, on the accumulator's sequence-buffer select,
+and -0.016 ns of hold slack at the fast corner (-0.032 ns in total, over four endpoints in the
+flow's report). The worst of these is a path between two registers of the ingress's vector
+buffers (``u_ingress/vec_data``). Sign-off's own timing of revision A gave +0.397 ns of setup
+slack at the slow corner, on the same fanout, and +0.035 ns of hold slack at the fast corner.
 
 Pins
 ----
 
 Every signal pin is a 0.2 um wide Metal3 shape on the west or the east edge, 0.72 um deep.
-The table was typed from the ``make handoff`` read-back of run r20's abstract, which prints
+The table was typed from the ``make handoff`` read-back of run r21's abstract, which prints
 each side's pins. Revision B's abstract is the same as revision A's apart from its first
 line.
 
@@ -134,8 +136,9 @@ The east pins lie in the channel between the two output buffer memories, which f
 No pin is on the north or the south edge.
 
 Every port meets a buffer inside the block in both revisions, so no port pin connects
-straight to logic. The routed ECO placed an ``sg13g2_buf_4`` beside the pin of 90 ports in
-run r20, and each lies within 62 um of its pin. The other 12 already met a buffer:
+straight to logic. The routed ECO placed an ``sg13g2_buf_4`` beside the pin of 90 ports, and
+in run r21 each lies within 62 um of its pin in both revisions. The other 12 already met a
+buffer:
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +159,9 @@ run r20, and each lies within 62 um of its pin. The other 12 already met a buffe
      - a buffer of the design repair, placed at the egress's ``out_valid`` register
 
 The buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to 1,418 um from their pins, along
-x and y, so these ports carry long wires inside the block (see Port timing). Sign-off's
-port-buffer check found no port that meets logic without a buffer in revision A. In
-revision B, ``scan_out[4]`` is 0.028 ns over the 0.8 ns transition limit at the slow corner.
+x and y, so these ports carry long wires inside the block (see Port timing). In run r21,
+sign-off found no port that meets logic without a buffer and no port over its transition
+limit in either revision.
 
 Port timing
 -----------
@@ -202,7 +205,7 @@ wires inside the block are bounded to 3.0 ns so that a release reaches the synch
 within one cycle. ``scan_en`` and ``test_mode`` are static in the functional mode.
 
 The models give the block's side of these budgets against the clock port. The next table
-was read from run r20's models, as the largest setup and hold value of each group and the
+was read from run r21's models, as the largest setup and hold value of each group and the
 range of clock-to-output delays with 10 fF on your side of the pin.
 
 .. list-table::
@@ -218,51 +221,51 @@ range of clock-to-output delays with 10 fF on your side of the pin.
    * - ``in_*``
      - A
      - setup, hold (ns)
-     - -0.329, 1.602
-     - -0.281, 1.056
-     - -0.274, 0.762
+     - -0.340, 1.625
+     - -0.287, 1.069
+     - -0.278, 0.770
    * - ``in_*``
      - B
      - setup, hold (ns)
-     - -0.367, 1.624
-     - -0.303, 1.069
-     - -0.289, 0.769
+     - -0.346, 1.653
+     - -0.291, 1.090
+     - -0.282, 0.786
    * - ``bf_rd_en``, ``bf_rd_addr``
      - A
      - setup, hold (ns)
-     - 0.726, -0.523
-     - 0.434, -0.313
-     - 0.274, -0.195
+     - 0.731, -0.524
+     - 0.437, -0.314
+     - 0.275, -0.195
    * - ``bf_rd_en``, ``bf_rd_addr``
      - B
      - setup, hold (ns)
-     - 0.711, -0.525
-     - 0.426, -0.316
-     - 0.270, -0.197
+     - 0.706, -0.520
+     - 0.423, -0.312
+     - 0.268, -0.194
    * - ``out_*``
      - A
      - clock to output (ns)
-     - 2.869 to 3.340
-     - 1.856 to 2.151
-     - 1.295 to 1.487
+     - 2.872 to 3.448
+     - 1.858 to 2.195
+     - 1.296 to 1.497
    * - ``out_*``
      - B
      - clock to output (ns)
-     - 2.860 to 3.374
-     - 1.851 to 2.167
-     - 1.291 to 1.494
+     - 2.871 to 3.357
+     - 1.858 to 2.158
+     - 1.296 to 1.490
    * - ``bf_rd_data``
      - A
      - clock to output (ns)
-     - 0.965 to 1.358
-     - 0.615 to 0.835
-     - 0.416 to 0.542
+     - 0.966 to 1.385
+     - 0.615 to 0.853
+     - 0.417 to 0.554
    * - ``bf_rd_data``
      - B
      - clock to output (ns)
-     - 0.964 to 1.355
-     - 0.614 to 0.834
-     - 0.416 to 0.542
+     - 0.969 to 1.399
+     - 0.617 to 0.861
+     - 0.418 to 0.559
 
 The hold values of the ingress inputs are large because the core clock reaches its port
 registers about 2.3 ns after the ``clk`` pin at the slow corner. Your clock tree must deliver
@@ -278,9 +281,9 @@ own at the top.
 The capacitance of an output pin in a model is the block's own wire on that port's net, and
 the output tables count it as part of the load, so your timer must add it to the load of
 your net, as OpenSTA does. It is below 15 fF on most outputs. The long wires of the
-buffers listed under Pins give 0.242 pF on ``out_valid``, 0.314 pF on ``scan_out[4]``,
-0.167 pF on ``scan_out[6]`` and 0.101 pF on ``scan_out[7]`` at the slow corner in revision A,
-and 0.236, 0.362, 0.141 and 0.101 pF in revision B.
+buffers listed under Pins give 0.241 pF on ``out_valid``, 0.320 pF on ``scan_out[4]``,
+0.171 pF on ``scan_out[6]`` and 0.101 pF on ``scan_out[7]`` at the slow corner in revision A,
+and 0.285, 0.311, 0.166 and 0.102 pF in revision B.
 
 Each model was written in an OpenROAD session of its own, with only that corner's cell and
 memory Liberty files and that corner's SPEF loaded. With several corners loaded in one
@@ -308,50 +311,50 @@ input port reaches or that drive an output port.
    * - ``clk``
      - 52 port registers
      - A
-     - 2.242 to 2.362, mean 2.323
-     - 1.470 to 1.546, mean 1.522
-     - 1.035 to 1.095, mean 1.076
+     - 2.247 to 2.361, mean 2.324
+     - 1.473 to 1.545, mean 1.523
+     - 1.035 to 1.097, mean 1.077
    * - ``clk``
      - all 10,145
      - A
-     - 2.126 to 2.424, mean 2.314
-     - 1.385 to 1.585, mean 1.505
-     - 0.963 to 1.117, mean 1.054
+     - 2.129 to 2.427, mean 2.311
+     - 1.386 to 1.587, mean 1.503
+     - 0.964 to 1.119, mean 1.053
    * - ``bf_clk``
      - 43 port registers
      - A
-     - 0.433 to 0.454, mean 0.445
-     - 0.278 to 0.296, mean 0.288
-     - 0.192 to 0.208, mean 0.199
+     - 0.435 to 0.454, mean 0.446
+     - 0.280 to 0.296, mean 0.289
+     - 0.193 to 0.208, mean 0.200
    * - ``bf_clk``
      - all 139
      - A
-     - 0.432 to 0.454, mean 0.445
-     - 0.278 to 0.296, mean 0.288
-     - 0.191 to 0.208, mean 0.199
+     - 0.434 to 0.454, mean 0.446
+     - 0.279 to 0.297, mean 0.288
+     - 0.192 to 0.209, mean 0.199
    * - ``clk``
      - 52 port registers
      - B
-     - 2.215 to 2.349, mean 2.315
-     - 1.451 to 1.535, mean 1.517
-     - 1.028 to 1.088, mean 1.073
+     - 2.218 to 2.367, mean 2.324
+     - 1.454 to 1.549, mean 1.522
+     - 1.031 to 1.090, mean 1.076
    * - ``bf_clk``
      - 43 port registers
      - B
-     - 0.435 to 0.454, mean 0.445
-     - 0.280 to 0.295, mean 0.288
-     - 0.193 to 0.207, mean 0.199
+     - 0.439 to 0.459, mean 0.450
+     - 0.283 to 0.298, mean 0.291
+     - 0.194 to 0.209, mean 0.201
 
-Sign-off's clock check puts every port register of revision A within 0.071 ns of the mean
-``clk`` arrival and within 0.012 ns of the mean ``bf_clk`` arrival at the slow corner, against
+Sign-off's clock check puts every port register of revision A within 0.065 ns of the mean
+``clk`` arrival and within 0.011 ns of the mean ``bf_clk`` arrival at the slow corner, against
 the specification's 0.5 ns.
 
 Each model also gives the earliest and the latest clock arrival inside the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock port, which your clock
-tree tool can balance against. At the slow corner they are 1.934 to 2.450 ns for ``clk`` and
-0.253 to 0.464 ns for ``bf_clk`` in revision A, and 1.948 to 2.448 ns and 0.252 to 0.465 ns in
+tree tool can balance against. At the slow corner they are 1.932 to 2.454 ns for ``clk`` and
+0.253 to 0.464 ns for ``bf_clk`` in revision A, and 1.943 to 2.446 ns and 0.253 to 0.469 ns in
 revision B. The ``clk`` pin loads your tree with 0.019 pF at the slow corner, and the
-``bf_clk`` pin with 0.092 pF in revision A and 0.091 pF in revision B.
+``bf_clk`` pin with 0.092 pF in revision A and 0.096 pF in revision B.
 
 The two clocks are asynchronous, and every crossing between them inside the block goes
 through a two-stage synchronizer.
@@ -386,20 +389,20 @@ grid does not meet leaves the block outside the figures below.
      - share of 3%
      - power
    * - A
-     - 0.1125% (1.35 mV)
+     - 0.113% (1.35 mV)
      - 0.108% (1.30 mV)
      - 3.8%
-     - 145.3 mW
+     - 145.4 mW
    * - B
-     - not yet measured
-     - not yet measured
-     -
-     - not yet measured
+     - 0.112% (1.35 mV)
+     - 0.116% (1.39 mV)
+     - 3.9%
+     - 145.6 mW
 
-The specification allows 3% of static IR drop on each rail, so about 2.89% of the supply is
-left for your grid and package up to the straps. Sign-off computed the drop and the power at
-the typical corner with the activity of the workload testbench, without glitch power. At
-1.2 V revision A draws about 121 mA on each rail.
+The specification allows 3% of static IR drop on each rail, so about 2.88% of the supply is
+left for your grid and package up to the straps. Sign-off computed the drop and the power in
+run r21 at the typical corner with the activity of the workload testbench, without glitch
+power. At 1.2 V either revision draws about 121 mA on each rail.
 
 TopMetal2
 ---------
@@ -458,8 +461,9 @@ Scan
 Full scan uses eight chains. Chain n shifts from ``scan_in[n]`` to ``scan_out[n]``, and its
 last flop drives the port through a buffer. Chains 0 to 6 hold the ``clk`` domain and chain 7
 the ``bf_clk`` domain, so no chain crosses clocks and none needs a lockup latch. The chains
-were stitched by placement, and the lengths are those of run r20's placement, which the
-routed ECO and revision B keep.
+were stitched by placement, which run r21 took over from run r20, and the lengths are those
+that run r21's scan shift simulation traced in revision A's final database. Revision B keeps
+the chains.
 
 .. list-table::
    :header-rows: 1
@@ -533,14 +537,20 @@ maximum transition, which its SDC views carry and with which its models were wri
      - ``build/flow/handoff``
      - ``build/revb/handoff``
    * - placed and routed cells
-     - 108,222
-     - 108,548
+     - 108,265
+     - 108,605
    * - setup, hold slack at sign-off
-     - +0.409 ns, +0.035 ns
-     - +0.406 ns, +0.019 ns (60 ps of uncertainty)
+     - +0.397 ns, +0.035 ns
+     - +0.404 ns, +0.012 ns (60 ps of uncertainty)
+   * - sign-off in run r21
+     - passed
+     - open on maximum transition
 
-In run r20 revision B added 326 cells (3,594 um2, 0.23% of the cell area), resized 613 and
-moved 255 (0.24% of the cells), against its budget of 3% added and 2% moved. Take every view
+In run r21 revision B added 340 cells (3,554 um2, 0.23% of the cell area), resized 625 and
+moved 256 (0.24% of the cells), against its budget of 3% added and 2% moved. Its sign-off
+found 11 pins over the 0.8 ns transition limit at the slow corner, all on one net inside the
+block that feeds lanes 0, 1 and 3 of the accumulator, with 1.048 ns at the worst. No port is
+among them, and the typical and fast corners have no pin over the limit. Take every view
 of the revision that you integrate from its own folder, because the netlist, parasitics and
 models of the two revisions differ.
 
