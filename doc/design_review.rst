@@ -269,4 +269,4 @@ r18 and r19, and rows 27 and 28 from the slew misses of runs r20 to r22.
      - minor
      - Revision B's design-rule ECO gives each far load of a long net within 30% of the limit
        a chain of repeaters at most 400 um apart.
-     - Open: REVIEW_R23 (``signoff/pending``, runs/signoff_r21.rst).
+     - Open: run r23 still has 6 pins over 0.8 ns in the flow's extraction (``signoff/pending``, runs/signoff_r21.rst).

@@ -373,7 +373,7 @@ measured because the run stopped before that stage.
      - 0
      - -0.005 fast, flow (60 ps); RUNS_R23_HOLD
      - 0
-     - 0 router violations; RUNS_R23_SLEW
+     - 0 router violations; 6 pins over 0.8 ns in the flow's extraction
      - 109,100 cells, 0.68% added
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),

@@ -237,7 +237,33 @@ Commit 788d2ea takes revision B's long nets from 30% below 0.8 ns, which covers 
 that rerouting gave. A probe on run r22's revision B database found 271 nets over 400 um
 within that margin.
 
-REVB_R23
+The stage found 271 long nets and placed 486 repeaters (2,414 s), 1,053 nets were
+rerouted with 0 router violations and 0 nets over the antenna ratio, and
+``scripts/check_revb.py`` passed with 835 cells added (10,658 um2, 0.68% of the cell area),
+257 moved (0.24%) and 625 resized. After fill, the flow's extraction read +0.196 ns, hold
++0.078 / -0.005 ns (2 endpoints at the fast corner) and 6 pins over 0.8 ns on three nets,
+every memory input within its own limit and every port within 0.8 ns:
+
+::
+
+   revb_rules_long_repeater_342/A          0.80    0.89   -0.09 (VIOLATED)
+   u_accum/u_lane3/_8051_/B_N              0.80    0.87   -0.07 (VIOLATED)
+   place33547/X                            0.80    0.87   -0.07 (VIOLATED)
+   u_accum/u_lane3/place27846/A            0.80    0.83   -0.03 (VIOLATED)
+   u_accum/u_lane3/_8095_/Y                0.80    0.83   -0.03 (VIOLATED)
+   revb_rules_long_repeater_88/A           0.80    0.81   -0.01 (VIOLATED)
+
+Two of the nets end on a repeater that legalization moved far from its line. The repair
+placed ``revb_rules_long_repeater_342`` at (718, 563) um, clear of the memories but inside
+the hard placement blockage that fills the 12 um channel between lane 3's ``u_ram_re`` and
+lane 2's ``u_ram_im`` (179 to 894 um in x, 561 to 710 um in y), and legalization put it at
+(720, 714) um, past lane 2's memory, so its drive-2 driver ``place33547`` drives about 417 um
+of wire where 264 um were planned. ``revb_rules_long_repeater_88`` went the same way. The third net,
+``u_accum/u_lane3/x_j[7]``, is a drive-1 ``a21oi`` over 234 um that the strengthening had
+left under its margin. A repeater's place must keep out of the placement blockages as well
+as the memories, and a chain's first segment needs a driver strong enough for it.
+
+SIGNOFF_R23_RESULT
 
 The hold reading of revision B's flow report
 --------------------------------------------

@@ -34,7 +34,9 @@ at sign-off), a buffer that feeds a multiplexer in each of three accumulator lan
 um away. Commits a54a16a and 788d2ea, after the release, give revision B's long nets
 repeaters in the design-rule ECO. Runs r22 and r23 ran revision B's design-rule ECO and later
 stages by hand on run r21's databases with that change, and run r23 is the best attempt:
-REVB_R23_LINE
+6 pins over 0.8 ns on three nets in the flow's extraction (worst 0.89 ns), where
+two repeaters were moved far off their line by legalization (runs/signoff_r21.rst).
+R23_SIGNOFF_SENTENCE
 
 Release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) was not signed off in either
 revision. The figures below come from run r21 unless a row names another run.
@@ -60,7 +62,7 @@ sign-off; "flow" marks the flow's own extraction.
 | clock-pin slew at typical | 150 ps | 67.4 ps by sign-off, 69.7 ps by the own check | r21, 24403b2, sign-off `clocks` and scripts/check_clocks.tcl |
 | port register skew | 0.5 ns | 0.065 ns | r21, 24403b2 |
 | hold buffers | under 10% of cell area | 766 cells, 0.79% of cell area | r21, 24403b2 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit, memory inputs within their own 0.5952 ns; revision B 11 pins over 0.8 ns on one net (missed), REVB_R23_SLEW in run r23 (missed) | r21, 24403b2; r23, 788d2ea |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit, memory inputs within their own 0.5952 ns; revision B 11 pins over 0.8 ns on one net (missed), 6 pins over 0.8 ns in run r23 by the flow (missed) | r21, 24403b2; r23, 788d2ea |
 | capacitance | Liberty's limits | no pin over in either revision | r21, 24403b2 |
 | port buffers | one at each switching port | every port buffered in both revisions | r21, 24403b2 |
 | static IR drop | 3% per rail | 0.113% (1.35 mV) | r21, 24403b2 |
@@ -139,7 +141,9 @@ without the scan outputs.
   cure. Repeaters on long nets from 15% below the limit (run r22) left another unchanged net
   at 0.860 ns in the flow's extraction, because the design-rule ECO routes every net again
   inside its guides and that net came out 32% slower; from 30% below the limit (run r23)
-  REVB_R23_OPEN
+  6 pins on three nets stay over 0.8 ns in the flow's extraction (worst 0.89 ns), two of them
+  behind repeaters that legalization moved up to 151 um off their line, out of a hard
+  placement blockage between two stacked memories.
   Attempts: revision B's ECO (run r18), with the design-rule ECO (r20), with the memory-pin
   and port repair (r21), with repeaters on long nets (r22, r23). The next steps are a keep-out
   aware place for each repeater, a stronger driver for a chain's first segment, and a second
