@@ -369,11 +369,11 @@ measured because the run stopped before that stage.
    * - r23
      - commit 788d2ea, as r22 with the long nets from 30% below the limit
      - revision B's sign-off
-     - +0.196 flow's extraction; RUNS_R23_SETUP
+     - +0.196 flow's extraction; +0.346 sign-off
      - 0
-     - -0.005 fast, flow (60 ps); RUNS_R23_HOLD
+     - -0.005 fast, flow (60 ps); +0.011 fast, sign-off
      - 0
-     - 0 router violations; 6 pins over 0.8 ns in the flow's extraction
+     - 0 router violations; 6 pins over 0.8 ns at sign-off (worst 0.892 ns)
      - 109,100 cells, 0.68% added
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),

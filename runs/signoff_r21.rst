@@ -263,7 +263,16 @@ of wire where 264 um were planned. ``revb_rules_long_repeater_88`` went the same
 left under its margin. A repeater's place must keep out of the placement blockages as well
 as the memories, and a chain's first segment needs a driver strong enough for it.
 
-SIGNOFF_R23_RESULT
+Revision B's sign-off of run r23 reads the same six pins. Its timing reports give setup
++0.346 ns at the slow corner and hold +0.011 ns with 60 ps at the fast corner, in both modes,
+where run r21's revision B had +0.404 and +0.012 ns:
+
+::
+
+   OPEN  electrical   17 of 19 items passed, 2564 s
+           fail slew/func/slow_1p08V_125C: 6 pins over; worst revb_rules_long_repeater_342/A 0.8922 ns (at most 0.8), u_accum/u_lane3/_8051_/B_N 0.8708 ns (at most 0.8)
+
+R23_VERDICT
 
 The hold reading of revision B's flow report
 --------------------------------------------

@@ -36,7 +36,7 @@ repeaters in the design-rule ECO. Runs r22 and r23 ran revision B's design-rule 
 stages by hand on run r21's databases with that change, and run r23 is the best attempt:
 6 pins over 0.8 ns on three nets in the flow's extraction (worst 0.89 ns), where
 two repeaters were moved far off their line by legalization (runs/signoff_r21.rst).
-R23_SIGNOFF_SENTENCE
+Run r23's sign-off reads the same six pins, worst 0.892 ns. R23_VERDICT
 
 Release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) was not signed off in either
 revision. The figures below come from run r21 unless a row names another run.
@@ -62,7 +62,7 @@ sign-off; "flow" marks the flow's own extraction.
 | clock-pin slew at typical | 150 ps | 67.4 ps by sign-off, 69.7 ps by the own check | r21, 24403b2, sign-off `clocks` and scripts/check_clocks.tcl |
 | port register skew | 0.5 ns | 0.065 ns | r21, 24403b2 |
 | hold buffers | under 10% of cell area | 766 cells, 0.79% of cell area | r21, 24403b2 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit, memory inputs within their own 0.5952 ns; revision B 11 pins over 0.8 ns on one net (missed), 6 pins over 0.8 ns in run r23 by the flow (missed) | r21, 24403b2; r23, 788d2ea |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit, memory inputs within their own 0.5952 ns; revision B 11 pins over 0.8 ns on one net (missed), 6 pins over 0.8 ns in run r23, worst 0.892 ns (missed) | r21, 24403b2; r23, 788d2ea |
 | capacitance | Liberty's limits | no pin over in either revision | r21, 24403b2 |
 | port buffers | one at each switching port | every port buffered in both revisions | r21, 24403b2 |
 | static IR drop | 3% per rail | 0.113% (1.35 mV) | r21, 24403b2 |
