@@ -715,6 +715,14 @@ drive-4 buffer 1,175 um from the pin. The stage routes every net again inside it
 and an unchanged net can come out slower: run r20's ``B_DIN[10]`` of lane 2's ``u_ram_re``
 went from 0.531 ns on the extraction before the stage to 0.698 ns after it.
 
+Under revision B's 0.8 ns limit a net longer than about 400 um is wire-limited whatever
+drives it. Revision B's design-rule ECO therefore gives each load more than 400 um from its
+driver, on a net whose slew lies within 30% of the limit, a chain of repeaters at most 400
+um apart on the straight line to it, and moves the net's antenna diodes to the net of their
+nearest load. The margin is 30% because an unchanged long net came out 32% slower after the
+stage's routing in run r22. Legalization can still move a repeater far from its line where
+the line crosses a placement blockage, as in run r23.
+
 Every repair estimates the nets that it changes from placement, and the estimate reads
 shorter than the router's wire on a detoured net. Each stage therefore starts from the
 extraction of the database before it, and the margins cover the rest.
