@@ -94,6 +94,19 @@ projection's operand-valid register through its fanout buffers:
      1    4.5569    0.1331    0.1721    8.7181 ^ u_wproj/_14169_/Y (sg13g2_nand2_1)
                     0.1331    0.0003    8.7185 ^ u_wproj/acc_re[0][26]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
 
+With no pending row left for revision A, ``signoff run signoff/rfi_engine.toml --release``
+ran on run r21's revision A database from a checkout of commit a54a16a, whose sign-off
+configuration and revision A flow are those of fc43f06, beside run r21's revision B
+sign-off:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2289 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release of revision B was not run, because its electrical row is still open.
+
 The own checks on revision A's database, from ``scripts/signoff.sh``:
 
 ::
@@ -272,7 +285,10 @@ where run r21's revision B had +0.404 and +0.012 ns:
    OPEN  electrical   17 of 19 items passed, 2564 s
            fail slew/func/slow_1p08V_125C: 6 pins over; worst revb_rules_long_repeater_342/A 0.8922 ns (at most 0.8), u_accum/u_lane3/_8051_/B_N 0.8708 ns (at most 0.8)
 
-R23_VERDICT
+By the time this record was written, every other check of run r23's revision B sign-off that
+had ended had passed, among them equivalence, ``frozen``, LVS, DRC with the main rules,
+antennas, slack, clocks, power and IR drop; the gate simulation, macros and mutants had not
+ended, and its verdict is not recorded.
 
 The hold reading of revision B's flow report
 --------------------------------------------

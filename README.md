@@ -20,7 +20,9 @@ ran all three sign-off runs at that commit. **Revision A is signed off; revision
 The verdicts of run r21:
 
 - revision A: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-- RELEASE_A_LINE
+- revision A with the release bars (`signoff run signoff/rfi_engine.toml --release` on run
+  r21's database, from a checkout of commit a54a16a, whose sign-off configuration and
+  revision A flow are those of fc43f06): `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
 - revision B: `SIGNOFF OPEN rfi_engine_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record`
 
 Run r21 started on a clean checkout of commit 24403b2, whose build folder held run r20's
@@ -36,7 +38,8 @@ repeaters in the design-rule ECO. Runs r22 and r23 ran revision B's design-rule 
 stages by hand on run r21's databases with that change, and run r23 is the best attempt:
 6 pins over 0.8 ns on three nets in the flow's extraction (worst 0.89 ns), where
 two repeaters were moved far off their line by legalization (runs/signoff_r21.rst).
-Run r23's sign-off reads the same six pins, worst 0.892 ns. R23_VERDICT
+Run r23's sign-off reads the same six pins, worst 0.892 ns, and
+its other checks had passed as far as they had run when this was written.
 
 Release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) was not signed off in either
 revision. The figures below come from run r21 unless a row names another run.
