@@ -272,8 +272,8 @@ the hard placement blockage that fills the 12 um channel between lane 3's ``u_ra
 lane 2's ``u_ram_im`` (179 to 894 um in x, 561 to 710 um in y), and legalization put it at
 (720, 714) um, past lane 2's memory, so its drive-2 driver ``place33547`` drives about 417 um
 of wire where 264 um were planned. ``revb_rules_long_repeater_88`` went the same way. The third net,
-``u_accum/u_lane3/x_j[7]``, is a drive-1 ``a21oi`` over 234 um that the strengthening had
-left under its margin. A repeater's place must keep out of the placement blockages as well
+``u_accum/u_lane3/x_j[7]``, is a drive-1 ``a21oi`` over 234 um that the strengthening did
+not change. A repeater's place must keep out of the placement blockages as well
 as the memories, and a chain's first segment needs a driver strong enough for it.
 
 Revision B's sign-off of run r23 reads the same six pins. Its timing reports give setup
@@ -294,7 +294,7 @@ The hold reading of revision B's flow report
 --------------------------------------------
 
 Revision B's flow report gives hold -0.008 ns at the fast corner in run r20 and -0.016 ns
-in run r21, where sign-off gives +0.019 ns. Run r20's worst such path is a scan shift path,
+in run r21, where sign-off gives +0.019 and +0.012 ns. Run r20's worst such path is a scan shift path,
 ``u_ingress/vec_data[213]`` to ``u_ingress/vec_data[468]``'s ``SCD``. A session with only the
 fast corner loaded reads the same -0.01 ns, with the functional constraints and with the
 shift constraints, so the difference is not the flow's several corners. Sign-off's launch
