@@ -285,10 +285,13 @@ where run r21's revision B had +0.404 and +0.012 ns:
    OPEN  electrical   17 of 19 items passed, 2564 s
            fail slew/func/slow_1p08V_125C: 6 pins over; worst revb_rules_long_repeater_342/A 0.8922 ns (at most 0.8), u_accum/u_lane3/_8051_/B_N 0.8708 ns (at most 0.8)
 
-By the time this record was written, every other check of run r23's revision B sign-off that
-had ended had passed, among them equivalence, ``frozen``, LVS, DRC with the main rules,
-antennas, slack, clocks, power and IR drop; the gate simulation, macros and mutants had not
-ended, and its verdict is not recorded.
+Its verdict:
+
+::
+
+   PASS  gatesim      14 of 14 items passed, 6542 s
+   PASS  mutants      2 of 2 items passed, 6683 s
+   SIGNOFF OPEN rfi_engine_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
 
 The hold reading of revision B's flow report
 --------------------------------------------

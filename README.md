@@ -38,8 +38,8 @@ repeaters in the design-rule ECO. Runs r22 and r23 ran revision B's design-rule 
 stages by hand on run r21's databases with that change, and run r23 is the best attempt:
 6 pins over 0.8 ns on three nets in the flow's extraction (worst 0.89 ns), where
 two repeaters were moved far off their line by legalization (runs/signoff_r21.rst).
-Run r23's sign-off reads the same six pins, worst 0.892 ns, and
-its other checks had passed as far as they had run when this was written.
+Run r23's sign-off reads the same six pins, worst 0.892 ns:
+`SIGNOFF OPEN rfi_engine_revb (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record`.
 
 Release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) was not signed off in either
 revision. The figures below come from run r21 unless a row names another run.
