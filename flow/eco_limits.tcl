@@ -72,24 +72,148 @@ proc swap_stronger {driver needed} {
   return 0
 }
 
-# Move a point that lies in a memory, with room for a cell of the given size, out to the memory's nearest
-# edge, so that legalization moves the cell little. Return the point as {x y}.
-proc outside_memories {x y width height} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $width}]
-    set y0 [expr {[$box yMin] - $height}]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
-        [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
-      lassign [lindex [lsort -integer -stride 2 -index 0 $moves] 1] x y
+# Return the areas where no standard cell may stand, each as {xMin yMin xMax yMax} in database units: the
+# hard placement blockages, which are the memories with their halos, and the memories themselves.
+# Run r23's revision B put repeaters on the straight line between driver and load, moved a point inside a
+# memory to the memory's edge and so left it in the memory's halo, and legalization then moved such
+# repeaters up to 151 um off their line, to the far side of a stacked pair of memories.
+proc obstacles {} {
+  set block [ord::get_db_block]
+  set areas {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $areas
+}
+
+# Return the free place nearest to {x y} for a cell of the given size with its lower left corner there, as
+# {x y}: a point inside an obstacle moves to each of the obstacle's four sides, a side that lies in another
+# obstacle moves on in the same way, and the nearest free point of up to four such steps is taken. A point
+# with no free place within four steps is an error, since legalization would then move the cell anywhere.
+proc free_point {x y width height areas} {
+  set frontier [list [list $x $y]]
+  set best ""
+  set nearest -1
+  for {set step 0} {$step <= 4 && [llength $frontier] > 0} {incr step} {
+    set next {}
+    foreach point $frontier {
+      lassign $point px py
+      set inside ""
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {$px > $x0 - $width && $px < $x1 && $py > $y0 - $height && $py < $y1} {
+          set inside $area
+          break
+        }
+      }
+      if {$inside eq ""} {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+          set best $point
+        }
+        continue
+      }
+      if {$step < 4} {
+        lassign $inside x0 y0 x1 y1
+        lappend next [list [expr {$x0 - $width}] $py] [list $x1 $py] [list $px [expr {$y0 - $height}]] [list $px $y1]
+      }
+    }
+    set frontier $next
+  }
+  if {$best eq ""} {
+    error "free_point: no free place within four steps of $x $y"
+  }
+  return $best
+}
+
+# Return the way that a wire from {x0 y0} to {x1 y1} is expected to take, as the corner points of a
+# horizontal, a vertical and a horizontal run. The vertical routing layers, Metal2 and most of Metal4, are
+# blocked over the memories, and horizontal runs pass over them on Metal5, so a vertical run that would
+# cross an obstacle moves to the nearest column beside the obstacles that it meets. Run r23's revision B
+# had a drive-4 repeater at 0.81 ns on a net 306 um long in a straight line, whose vertical run crossed a
+# stacked pair of accumulator memories 703 um wide and went round their east end.
+proc expected_route {x0 y0 x1 y1 areas} {
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  set across {}
+  foreach area $areas {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$ay0 < $high && $ay1 > $low} {
+      lappend across $area
+    }
+  }
+  set best ""
+  set cost -1
+  set candidates [list $x0 $x1]
+  foreach area $across {
+    lappend candidates [expr {[lindex $area 0] - 1}] [expr {[lindex $area 2] + 1}]
+  }
+  foreach x $candidates {
+    set free 1
+    foreach area $across {
+      if {$x > [lindex $area 0] && $x < [lindex $area 2]} {
+        set free 0
+        break
+      }
+    }
+    set length [expr {abs($x - $x0) + abs($x - $x1)}]
+    if {$free && ($cost < 0 || $length < $cost)} {
+      set best $x
+      set cost $length
+    }
+  }
+  return [list $x0 $y0 $best $y0 $best $y1 $x1 $y1]
+}
+
+# Return the length of a route of corner points, in database units
+proc route_length {route} {
+  set length 0
+  for {set i 0} {$i + 3 < [llength $route]} {incr i 2} {
+    lassign [lrange $route $i [expr {$i + 3}]] x0 y0 x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Return the point at the given distance along a route of corner points, as {x y}
+proc route_point {route distance} {
+  for {set i 0} {$i + 3 < [llength $route]} {incr i 2} {
+    lassign [lrange $route $i [expr {$i + 3}]] x0 y0 x1 y1
+    set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $run && $run > 0} {
+      set fraction [expr {double($distance) / $run}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $run}]
+  }
+  return [lrange $route end-1 end]
+}
+
+# Place a new cell at the point a fraction along a route, in the free place nearest to it inside the core
+proc place_on_route {inst route fraction areas} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [route_point $route [expr {round([route_length $route] * $fraction)}]] x y
+  set x [expr {$x - $width / 2}]
+  set y [expr {$y - $height / 2}]
+  lassign [free_point $x $y $width $height $areas] x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
   return [list $x $y]
 }
 
@@ -146,16 +270,14 @@ proc limited_pins {limit margin prefix} {
 
 # Repair the pins that limited_pins returned, on the nets that they lie on now. A memory pin's driver gets a
 # variant at least needed times as strong, or a buffer beside it that takes all its loads. A port gets
-# repeaters at most spacing um apart along the straight line from its driver to its pin, or a stronger
-# driver if that is nearer than spacing. Dont-touch drivers and nets without one driver are left and
+# repeaters at most spacing um apart along the expected route from its driver to its pin (expected_route),
+# or a stronger driver if that is shorter than spacing. Dont-touch drivers and nets without one driver are left and
 # counted. Return the number of repairs.
 proc repair_limited_pins {items spacing prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-  set width [$buffer_master getWidth]
-  set height [$buffer_master getHeight]
-  set core [$block getCoreArea]
+  set areas [obstacles]
   set report [open [file join $::reports ${prefix}_limited_pins.txt] a]
   set swapped 0
   set buffered 0
@@ -205,7 +327,8 @@ proc repair_limited_pins {items spacing prefix} {
     set box [[lindex [$object getBPins] 0] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set length [expr {double(abs($px - $dx) + abs($py - $dy)) / $dbu}]
+    set route [expected_route $dx $dy $px $py $areas]
+    set length [expr {double([route_length $route]) / $dbu}]
     set count [expr {int(ceil($length / $spacing)) - 1}]
     if {$count < 1} {
       if {[swap_stronger $inst $needed]} {
@@ -231,14 +354,7 @@ proc repair_limited_pins {items spacing prefix} {
       set buffer [odb::dbInst_create $block $buffer_master ${prefix}_repeater_${repeated}_$i]
       [$buffer findITerm A] connect [lindex $nets $i]
       [$buffer findITerm X] connect [expr {$i + 1 < $count ? [lindex $nets [expr {$i + 1}]] : $net}]
-      set fraction [expr {double($i + 1) / ($count + 1)}]
-      set x [expr {round($dx + ($px - $dx) * $fraction - $width / 2)}]
-      set y [expr {round($dy + ($py - $dy) * $fraction - $height / 2)}]
-      lassign [outside_memories $x $y $width $height] x y
-      set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
-      set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      lassign [place_on_route $buffer $route [expr {double($i + 1) / ($count + 1)}] $areas] x y
       puts $report "  [$net getName]: [$buffer getName] at [expr {$x / $dbu}] [expr {$y / $dbu}] um, [format %.0f $length] um\
         from driver to pin"
     }
@@ -250,21 +366,25 @@ proc repair_limited_pins {items spacing prefix} {
   return [expr {$swapped + $buffered + $repeated}]
 }
 
-# Return the signal nets whose farthest load lies more than spacing um from the driver and whose slew at
-# a load lies within margin percent of the limit, each as {driver loads}, with the antenna diodes left out
-# of the loads. The slews are read before any edit. Run r21's revision B left one such net,
-# u_accum/net34369, a drive-4 buffer beside its driver feeding one operand-select multiplexer in each of
-# three accumulator lanes between 378 and 775 um away: 0.84 ns on revision B's extraction before this
-# stage, and 1.06 ns after the stage had strengthened its driver, routed it again and put seven antenna
-# diodes on it. Nets that cross the die sit wire-limited under revision B's 0.8 ns limit.
+# Return the signal nets whose farthest load lies more than half of spacing um from the driver along its
+# expected route (expected_route) and whose slew at a load lies within margin percent of the limit, each as
+# {driver loads reach needed}, with the antenna diodes left out of the loads, reach the farthest load's route
+# in um and needed the worst slew over the threshold. The slews are read before any edit. Run r21's revision
+# B left one such net, u_accum/net34369, a drive-4 buffer beside its driver feeding one operand-select
+# multiplexer in each of three accumulator lanes between 378 and 775 um away: 0.84 ns on revision B's
+# extraction before this stage, and 1.06 ns after the stage had strengthened its driver, routed it again and
+# put seven antenna diodes on it. Nets that cross the die sit wire-limited under revision B's 0.8 ns limit.
+# Run r23's revision B had u_accum/u_lane3/x_j[7], a drive-1 gate 234 um from its one load, at 0.607 ns
+# before the stage and 0.833 ns after it, so nets from half the spacing on are taken as well.
 proc long_nets {limit margin spacing prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
-  set reach [expr {$spacing * $dbu}]
+  set reach [expr {$spacing * $dbu / 2.0}]
+  set areas [obstacles]
   set items {}
   set report [open [file join $::reports ${prefix}_long_nets.txt] w]
-  puts $report [format "%-60s %8s %8s %6s" net slew reach loads]
+  puts $report [format "%-60s %8s %8s %6s" net slew route loads]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
       continue
@@ -273,7 +393,7 @@ proc long_nets {limit margin spacing prefix} {
     if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
       continue
     }
-    lassign [$driver getAvgXY] found dx dy
+    lassign [[$driver getInst] getLocation] dx dy
     set loads {}
     set far 0
     foreach iterm [$net getITerms] {
@@ -281,14 +401,14 @@ proc long_nets {limit margin spacing prefix} {
         continue
       }
       lappend loads $iterm
-      lassign [$iterm getAvgXY] found lx ly
-      set far [expr {max($far, abs($lx - $dx) + abs($ly - $dy))}]
+      lassign [[$iterm getInst] getLocation] lx ly
+      set far [expr {max($far, [route_length [expected_route $dx $dy $lx $ly $areas]])}]
     }
     if {$far <= $reach} {
       continue
     }
     set worst 0.0
-    foreach iterm $loads {
+    foreach iterm [concat [list $driver] $loads] {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       set pin [sta::find_pin $name]
       if {$pin eq "" || $pin eq "NULL"} {
@@ -297,30 +417,32 @@ proc long_nets {limit margin spacing prefix} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     if {$worst > $threshold} {
-      lappend items [list $driver $loads]
+      lappend items [list $driver $loads [expr {$far / $dbu}] [expr {$worst / $threshold}]]
       puts $report [format "%-60s %8.3f %8.0f %6d" [$net getName] $worst [expr {$far / $dbu}] [llength $loads]]
     }
   }
   close $report
-  puts "$prefix: [llength $items] nets longer than $spacing um within $margin% of the $limit ns limit"
+  puts "$prefix: [llength $items] nets longer than [expr {$spacing / 2.0}] um within $margin% of the $limit ns limit"
   return $items
 }
 
-# Give each load of the nets that long_nets returned that lies more than spacing um from the net's present
-# driver a chain of repeaters at most spacing um apart on the straight line to it, and put each antenna
-# diode of the net on the net of the load nearest to it. Return the number of repeaters.
+# Repair the nets that long_nets returned. Each load that lies more than spacing um from the net's present
+# driver along its expected route gets a chain of drive-4 repeaters at most spacing um apart on that route,
+# placed off the obstacles (free_point), and each antenna diode of the net goes to the net of the load nearest
+# to it. A driver that feeds such a chain, or whose farthest load lies within spacing, gets a variant at
+# least needed times and at least twice as strong, or at least drive 4 before a chain: run r23's revision B
+# had a drive-2 buffer at 0.87 ns before its chain's first repeater. Return the number of repeaters.
 proc repeat_long_nets {items spacing prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set core [$block getCoreArea]
+  set areas [obstacles]
   set report [open [file join $::reports ${prefix}_long_nets.txt] a]
   set count 0
   set index 0
+  set swapped 0
   foreach item $items {
-    lassign $item original loads
+    lassign $item original loads reach needed
     # The loads' net now, which a strengthening before this may have moved behind a new buffer
     set net [[lindex $loads 0] getNet]
     set driver [net_driver $net]
@@ -328,36 +450,33 @@ proc repeat_long_nets {items spacing prefix} {
       puts $report "  [$net getName]: left, no single driver that may change"
       continue
     }
-    lassign [[$driver getInst] getLocation] dx dy
+    set inst [$driver getInst]
+    lassign [$inst getLocation] dx dy
     # Each sink, a load or a chain's first repeater, with the place of what it stands for
     set sinks {}
+    set chained 0
     foreach load $loads {
       if {[$load getNet] ne $net} {
         continue
       }
       lassign [[$load getInst] getLocation] lx ly
-      set length [expr {double(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+      set route [expected_route $dx $dy $lx $ly $areas]
+      set length [expr {double([route_length $route]) / $dbu}]
       set repeaters [expr {int(ceil($length / $spacing)) - 1}]
       if {$repeaters < 1} {
         lappend sinks $load $lx $ly
         continue
       }
+      set chained 1
       set previous $net
       for {set i 0} {$i < $repeaters} {incr i} {
         set buffer [odb::dbInst_create $block $master ${prefix}_long_repeater_$count]
         set next [odb::dbNet_create $block ${prefix}_long_net_$count]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $next
-        set fraction [expr {double($i + 1) / ($repeaters + 1)}]
-        set x [expr {round($dx + ($lx - $dx) * $fraction)}]
-        set y [expr {round($dy + ($ly - $dy) * $fraction)}]
-        lassign [outside_memories $x $y $width $height] x y
-        set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
-        set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        lassign [place_on_route $buffer $route [expr {double($i + 1) / ($repeaters + 1)}] $areas] x y
         puts $report "  [$net getName]: [$buffer getName] at [expr {$x / $dbu}] [expr {$y / $dbu}] um towards\
-          [[$load getInst] getName], [format %.0f $length] um from the driver"
+          [[$load getInst] getName], [format %.0f $length] um from the driver along its route"
         set previous $next
         incr count
       }
@@ -385,10 +504,22 @@ proc repeat_long_nets {items spacing prefix} {
         $iterm connect $best
       }
     }
+    # The driver: at least twice and needed times as strong, and at least drive 4 before a chain
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {_(\d+)$} $master_name -> drive] && ![[$inst getMaster] isBlock]} {
+      set want [expr {max(2.0, $needed)}]
+      if {$chained} {
+        set want [expr {max($want, 4.0 / $drive)}]
+      }
+      if {$drive < 16 && ([swap_stronger $inst $want] || [swap_stronger $inst 1.0])} {
+        puts $report "  [$net getName]: [$inst getName] $master_name now [[$inst getMaster] getName]"
+        incr swapped
+      }
+    }
     incr index
   }
   close $report
-  puts "$prefix: $count repeaters on $index long nets"
+  puts "$prefix: $count repeaters on $index long nets, $swapped drivers strengthened"
   estimate_parasitics -placement
   return $count
 }

@@ -28,7 +28,9 @@ read_db $build/eco.odb
 # revision A had no pin over its limit, so it has no long-net repair (a spacing of 0). The long nets'
 # margin is 30%, because this stage routes every net again and an unchanged long net came out about 30%
 # slower: u_accum/net34238 went from 0.653 to 0.860 ns in run r22's revision B, and lane 2's u_ram_re
-# B_DIN[10] from 0.531 to 0.698 ns in run r20's revision A.
+# B_DIN[10] from 0.531 to 0.698 ns in run r20's revision A. Lengths are taken along the route that a net is
+# expected to take round the memories, repeaters are placed off the memories' halos, and drivers of nets
+# from 200 um on are strengthened (run r23's last six pins, flow/eco_limits.tcl).
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
   lassign {0.8 15 0.01 revb_rules 400 30} limit margin hold_margin prefix long_spacing long_margin
 } else {
