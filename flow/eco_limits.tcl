@@ -199,7 +199,8 @@ proc route_point {route distance} {
   return [lrange $route end-1 end]
 }
 
-# Place a new cell at the point a fraction along a route, in the free place nearest to it inside the core
+# Place a new cell at the point a fraction along a route of corner points (two for a straight line), in the
+# free place nearest to it inside the core
 proc place_on_route {inst route fraction areas} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -270,8 +271,8 @@ proc limited_pins {limit margin prefix} {
 
 # Repair the pins that limited_pins returned, on the nets that they lie on now. A memory pin's driver gets a
 # variant at least needed times as strong, or a buffer beside it that takes all its loads. A port gets
-# repeaters at most spacing um apart along the expected route from its driver to its pin (expected_route),
-# or a stronger driver if that is shorter than spacing. Dont-touch drivers and nets without one driver are left and
+# repeaters at most spacing um apart on the straight line from its driver to its pin, each at the free place
+# nearest its point (free_point), or a stronger driver if that is nearer than spacing. Dont-touch drivers and nets without one driver are left and
 # counted. Return the number of repairs.
 proc repair_limited_pins {items spacing prefix} {
   set block [ord::get_db_block]
@@ -327,7 +328,7 @@ proc repair_limited_pins {items spacing prefix} {
     set box [[lindex [$object getBPins] 0] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set route [expected_route $dx $dy $px $py $areas]
+    set route [list $dx $dy $px $py]
     set length [expr {double([route_length $route]) / $dbu}]
     set count [expr {int(ceil($length / $spacing)) - 1}]
     if {$count < 1} {
@@ -426,16 +427,23 @@ proc long_nets {limit margin spacing prefix} {
   return $items
 }
 
-# Repair the nets that long_nets returned. Each load that lies more than spacing um from the net's present
-# driver along its expected route gets a chain of drive-4 repeaters at most spacing um apart on that route,
-# placed off the obstacles (free_point), and each antenna diode of the net goes to the net of the load nearest
-# to it. A driver that feeds such a chain, or whose farthest load lies within spacing, gets a variant at
-# least needed times and at least twice as strong, or at least drive 4 before a chain: run r23's revision B
-# had a drive-2 buffer at 0.87 ns before its chain's first repeater. Return the number of repeaters.
+# Repair the nets that long_nets returned. Each load more than spacing um from the net's present driver in
+# a straight line gets a chain of drive-8 repeaters at most spacing um apart on that line, each at the free
+# place nearest its point (free_point), and each antenna diode of the net goes to the net of the load nearest
+# to it. The net's driver gets a variant at least needed times and at least twice as strong, and at least
+# drive 8 where a load lies more than spacing um away along its expected route. A vertical run across a
+# stacked pair of memories goes round the pair's end, about 800 um from channel to channel in the middle of
+# the lane column, so a segment that crosses the pair is set by its driver's strength: a drive-4 buffer gives
+# 0.69 ns into 0.43 pF at the slow corner and a drive-8 buffer 0.42 ns. Run r23's revision B had a drive-2
+# buffer at 0.87 ns and a drive-4 repeater at 0.81 ns on segments across a pair. Placing the repeaters on the
+# expected route instead put 92 of them in the west strip beside the lane column, whose vertical tracks the
+# lanes' own nets need: run r24's preview routed u_accum/u_lane0/net28146, 303 um in a straight line in that
+# strip, round the column's east end with 0.343 pF against 0.080 pF before, and left 55 pins over the limit.
+# Return the number of repeaters.
 proc repeat_long_nets {items spacing prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
   set areas [obstacles]
   set report [open [file join $::reports ${prefix}_long_nets.txt] a]
   set count 0
@@ -454,20 +462,18 @@ proc repeat_long_nets {items spacing prefix} {
     lassign [$inst getLocation] dx dy
     # Each sink, a load or a chain's first repeater, with the place of what it stands for
     set sinks {}
-    set chained 0
     foreach load $loads {
       if {[$load getNet] ne $net} {
         continue
       }
       lassign [[$load getInst] getLocation] lx ly
-      set route [expected_route $dx $dy $lx $ly $areas]
+      set route [list $dx $dy $lx $ly]
       set length [expr {double([route_length $route]) / $dbu}]
       set repeaters [expr {int(ceil($length / $spacing)) - 1}]
       if {$repeaters < 1} {
         lappend sinks $load $lx $ly
         continue
       }
-      set chained 1
       set previous $net
       for {set i 0} {$i < $repeaters} {incr i} {
         set buffer [odb::dbInst_create $block $master ${prefix}_long_repeater_$count]
@@ -476,7 +482,7 @@ proc repeat_long_nets {items spacing prefix} {
         [$buffer findITerm X] connect $next
         lassign [place_on_route $buffer $route [expr {double($i + 1) / ($repeaters + 1)}] $areas] x y
         puts $report "  [$net getName]: [$buffer getName] at [expr {$x / $dbu}] [expr {$y / $dbu}] um towards\
-          [[$load getInst] getName], [format %.0f $length] um from the driver along its route"
+          [[$load getInst] getName], [format %.0f $length] um from the driver"
         set previous $next
         incr count
       }
@@ -504,12 +510,13 @@ proc repeat_long_nets {items spacing prefix} {
         $iterm connect $best
       }
     }
-    # The driver: at least twice and needed times as strong, and at least drive 4 before a chain
+    # The driver: at least twice and needed times as strong, and at least drive 8 on a net that reaches
+    # beyond spacing along its expected route
     set master_name [[$inst getMaster] getName]
     if {[regexp {_(\d+)$} $master_name -> drive] && ![[$inst getMaster] isBlock]} {
       set want [expr {max(2.0, $needed)}]
-      if {$chained} {
-        set want [expr {max($want, 4.0 / $drive)}]
+      if {$reach > $spacing} {
+        set want [expr {max($want, 8.0 / $drive)}]
       }
       if {$drive < 16 && ([swap_stronger $inst $want] || [swap_stronger $inst 1.0])} {
         puts $report "  [$net getName]: [$inst getName] $master_name now [[$inst getMaster] getName]"
