@@ -717,26 +717,31 @@ went from 0.531 ns on the extraction before the stage to 0.698 ns after it.
 
 Under revision B's 0.8 ns limit a net longer than about 400 um is wire-limited whatever
 drives it. Revision B's design-rule ECO therefore gives each load more than 400 um from its
-driver, on a net whose slew lies within 30% of the limit, a chain of drive-4 repeaters at
-most 400 um apart, and moves the net's antenna diodes to the net of their nearest load. The
-margin is 30% because an unchanged long net came out 32% slower after the stage's routing in
-run r22.
+driver in a straight line, on a net whose slew lies within 30% of the limit, a chain of
+drive-8 repeaters at most 400 um apart on that line, and moves the net's antenna diodes to
+the net of their nearest load. The margin is 30% because an unchanged long net came out 32%
+slower after the stage's routing in run r22. Each repeater goes to the free place nearest its
+point, outside every hard placement blockage, which are the memories with their 6 um halos:
+run r23 set points inside a memory at the memory's edge, inside its halo, and legalization
+moved those repeaters up to 151 um.
 
-Lengths are taken along the route that the wire is expected to take, not the straight line.
-Metal2 and most of Metal4, the vertical layers below Metal5, are blocked over the memories,
-so a vertical run that would cross a memory column moves to the nearest column beside the
-memories that it meets, and horizontal runs pass over them on Metal5. A net from a lane's
-channel to the channel above its stacked pair of memories is about 300 um in a straight line
-and about 800 um round the pair's east end. Each repeater goes to the free place nearest its
-point on that route, outside every hard placement blockage, which are the memories with
-their 6 um halos. Run r23 put repeaters on the straight line, at a memory's edge inside its
-halo, and legalization moved them up to 151 um; it left six pins over the limit on three
-nets, among them a drive-4 repeater at 0.81 ns on a net 306 um long in a straight line.
+A net is judged long by the route that its wire is expected to take. Metal2 and most of
+Metal4, the vertical layers below Metal5, are blocked over the memories, so a vertical run
+that would cross a memory column goes round the column's nearer end, and horizontal runs
+pass over the memories on Metal5. A net from a lane's channel to the channel above its
+stacked pair of memories is about 300 um in a straight line and about 800 um round the
+pair's end. Such a segment is set by its driver's strength: a drive-4 buffer gives 0.69 ns
+into 0.43 pF at the slow corner and a drive-8 buffer 0.42 ns. The driver of each long net
+therefore gets a variant at least twice as strong, and at least drive 8 where a load lies
+more than 400 um away along the expected route; nets from 200 um on are strengthened in the
+same way, without repeaters. Run r23 had a drive-1 gate 234 um from its one load at 0.607
+ns on the extraction before the stage and 0.833 ns after it.
 
-The driver of each such net gets a variant at least twice as strong, and at least drive 4
-before a chain of repeaters. Nets from 200 um on are strengthened in the same way without
-repeaters: run r23 had a drive-1 gate 234 um from its one load at 0.607 ns on the
-extraction before the stage and 0.833 ns after it.
+The repeaters stay on the straight line, and are not put on the expected route. The preview
+of run r24 placed them on the route, which put 92 of them in the 179 um strip west of the
+lane column; the lanes' own nets need that strip's vertical tracks, the router sent nets such
+as ``u_accum/u_lane0/net28146``, 303 um long in the strip, round the column's east end
+(0.343 pF against 0.080 pF), and 55 pins ended over the limit.
 
 Every repair estimates the nets that it changes from placement, and the estimate reads
 shorter than the router's wire on a detoured net. Each stage therefore starts from the
