@@ -431,7 +431,8 @@ proc long_nets {limit margin spacing prefix} {
 # a straight line gets a chain of drive-8 repeaters at most spacing um apart on that line, each at the free
 # place nearest its point (free_point), and each antenna diode of the net goes to the net of the load nearest
 # to it. The net's driver gets a variant at least needed times and at least twice as strong, and at least
-# drive 8 where a load lies more than spacing um away along its expected route. A vertical run across a
+# drive 8 where a load lies more than spacing um away along its expected route, or else a drive-8 buffer
+# beside it for its far loads. A vertical run across a
 # stacked pair of memories goes round the pair's end, about 800 um from channel to channel in the middle of
 # the lane column, so a segment that crosses the pair is set by its driver's strength: a drive-4 buffer gives
 # 0.69 ns into 0.43 pF at the slow corner and a drive-8 buffer 0.42 ns. Run r23's revision B had a drive-2
@@ -449,6 +450,7 @@ proc repeat_long_nets {items spacing prefix} {
   set count 0
   set index 0
   set swapped 0
+  set drivers 0
   foreach item $items {
     lassign $item original loads reach needed
     # The loads' net now, which a strengthening before this may have moved behind a new buffer
@@ -522,11 +524,43 @@ proc repeat_long_nets {items spacing prefix} {
         puts $report "  [$net getName]: [$inst getName] $master_name now [[$inst getMaster] getName]"
         incr swapped
       }
+      # A driver that stays under drive 8, such as a flip-flop, gets a drive-8 buffer beside it for the
+      # loads and repeaters more than half of spacing away along their expected route. Run r25's revision
+      # B had one pin over the limit, a drive-8 repeater at 0.807 ns fed across lane 3's pair of memories
+      # by the drive-2 flip-flop u_accum/u_lane3/mag_or[14].
+      regexp {_(\d+)$} [[$inst getMaster] getName] -> drive
+      if {$reach > $spacing && $drive < 8} {
+        set far {}
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+          }
+          lassign [[$iterm getInst] getLocation] sx sy
+          if {[route_length [expected_route $dx $dy $sx $sy $areas]] > $spacing * $dbu / 2.0} {
+            lappend far $iterm
+          }
+        }
+        if {[llength $far] > 0} {
+          set buffer [odb::dbInst_create $block $master ${prefix}_long_driver_$drivers]
+          set next [odb::dbNet_create $block ${prefix}_long_driver_net_$drivers]
+          foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $next
+          }
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm X] connect $next
+          lassign [free_point $dx $dy [$master getWidth] [$master getHeight] $areas] x y
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          puts $report "  [$net getName]: [$buffer getName] beside [$inst getName] for [llength $far] far loads"
+          incr drivers
+        }
+      }
     }
     incr index
   }
   close $report
-  puts "$prefix: $count repeaters on $index long nets, $swapped drivers strengthened"
+  puts "$prefix: $count repeaters on $index long nets, $swapped drivers strengthened, $drivers buffered"
   estimate_parasitics -placement
   return $count
 }
