@@ -134,7 +134,7 @@ REVB_BUILD ?= build/revb
 REVB_ENV := env FLOW_BUILD=$(REVB_BUILD) REVISION=B
 
 $(REVB_BUILD)/stamps/revb: FORCE
-	@python3 flow/stamp.py $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/revb.tcl flow/eco_rules.tcl flow/eco_limits.tcl \
+	@python3 flow/stamp.py $@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/revb.tcl flow/eco_rules.tcl flow/eco_limits.tcl flow/eco_fix.tcl \
 	  flow/eco_routing.tcl flow/routing.tcl flow/finish.tcl flow/check_supply.tcl flow/extract.tcl flow/final_report.tcl \
 	  flow/gds.py flow/routed_picture.py flow/corners.tcl flow/sdc_guard.tcl $(SDC) $(COMMON)
 
@@ -144,7 +144,10 @@ $(REVB_BUILD)/final.gds: $(FLOW_BUILD)/final.gds $(REVB_BUILD)/stamps/revb
 	$(call run_stage_in,$(REVB_BUILD),extract_eco,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/eco.odb \
 	  EXTRACT_SPEF=$(REVB_BUILD)/eco.spef $(OPENROAD) flow/extract.tcl)
 	$(call run_stage_in,$(REVB_BUILD),eco_rules,$(REVB_ENV) $(OPENROAD) flow/eco_rules.tcl)
-	$(call run_stage_in,$(REVB_BUILD),finish,$(REVB_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call run_stage_in,$(REVB_BUILD),extract_rules,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/eco_rules.odb \
+	  EXTRACT_SPEF=$(REVB_BUILD)/eco_rules.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage_in,$(REVB_BUILD),eco_fix,$(REVB_ENV) $(OPENROAD) flow/eco_fix.tcl)
+	$(call run_stage_in,$(REVB_BUILD),finish,$(REVB_ENV) FINISH_DB=$(REVB_BUILD)/eco_fix.odb $(OPENROAD) flow/finish.tcl)
 	$(call run_stage_in,$(REVB_BUILD),extract_final,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/final.odb \
 	  EXTRACT_SPEF=$(REVB_BUILD)/final.spef $(OPENROAD) flow/extract.tcl)
 	$(call run_stage_in,$(REVB_BUILD),final_report,$(REVB_ENV) $(OPENROAD) flow/final_report.tcl)

@@ -4,7 +4,8 @@ source flow/load.tcl
 source flow/corners.tcl
 source flow/sdc_guard.tcl
 source flow/check_supply.tcl
-read_db $build/eco_rules.odb
+# Revision B's chain gives the database of its last transition repair (flow/eco_fix.tcl) in FINISH_DB
+read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build/eco_rules.odb"}]
 read_corners
 
 # Fill the rows with plain fillers. Decap cells carry Metal1 that breaks spacing to wires already routed.
