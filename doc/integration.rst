@@ -8,15 +8,21 @@ pair on TopMetal1 and all of its signal pins on Metal3 on the west and east edge
 it from its abstract LEF, time the chip around it with its Liberty models, and merge its GDS
 into the chip layout. TopMetal2 over the block belongs to you.
 
-Every measured figure below comes from run r21, in which ``make signoff`` built revision A,
-revision B and the views of both at commit 24403b2 and ran the sign-off of both. Every stage of
-both revisions ran under make at that commit. The run started from run r20's databases through
-the routed ECO, whose inputs are the same at that commit, so its stages ran from the
-design-rule ECO on. The sign-off runs began at commit fc43f06, which changes only the list of
-open sign-off items. Revision A is signed off. Revision B passed every sign-off check except
-maximum transition, which is still open on one net inside the block (see Revisions A and B).
-The outline, the pin places and the supply straps are set by the floorplan and power grid
-scripts, and revision B keeps those of revision A.
+Revision A's measured figures below come from run r21, in which ``make signoff`` built both
+revisions and their views at commit 24403b2 and ran the sign-off of both. The run started from
+run r20's databases through the routed ECO, whose inputs are the same at that commit, so its
+stages ran from the design-rule ECO on. Its sign-off runs began at commit fc43f06, which
+changes only the list of open sign-off items. Run r24 rebuilt revision A's final database at
+commit d810c93, with a DEF and a netlist byte for byte those of run r21, and signed it off
+again with the same figures.
+
+Revision B's measured figures come from run r26 at commit 2917b48. Its stages from the
+design-rule ECO on were run by hand with the Makefile's command lines, on run r23's revision
+B ECO database, which make builds unchanged at that commit. ``make handoff-b`` then wrote
+revision B's views and read them back. Revision A is signed off. Revision B passed every
+sign-off check except maximum transition, which is still open on one net inside the block
+(see Revisions A and B). The outline, the pin places and the supply straps are set by the
+floorplan and power grid scripts, and revision B keeps those of revision A.
 
 Hand-off views
 --------------
