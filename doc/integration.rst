@@ -98,22 +98,24 @@ nothing) and fails unless every check fails for the expected reason. It needs a 
 database, so ``make signoff`` runs it and ``make ci`` does not. In run r21 all 14 damaged
 copies were caught.
 
-The read-back of run r21's views timed the functional mode as the flow's final report of
-each revision did. Revision A has +0.204 ns of setup slack at the slow corner, on the weight
-projection's operand-valid fanout, and +0.019 ns of hold slack at the fast corner. Revision B
-has +0.252 ns of setup slack at the slow corner, on the accumulator's sequence-buffer select,
-and -0.016 ns of hold slack at the fast corner (-0.032 ns in total, over four endpoints in the
-flow's report). The worst of these is a path between two registers of the ingress's vector
-buffers (``u_ingress/vec_data``). Sign-off's own timing of revision A gave +0.397 ns of setup
-slack at the slow corner, on the same fanout, and +0.035 ns of hold slack at the fast corner.
+The read-back timed the functional mode as the flow's final report of each revision did.
+Revision A's views of run r21 have +0.204 ns of setup slack at the slow corner, on the weight
+projection's operand-valid fanout, and +0.019 ns of hold slack at the fast corner. Revision
+B's views of run r26 have +0.398 ns of setup slack at the slow corner, on the fanout of the
+projector's count of nulls in use (``u_proj/proj_nulls_used``), and -0.010 ns of hold slack
+at the fast corner (-0.015 ns in total, over three endpoints in the flow's report). The worst
+of these is a path between two registers of the ingress's vector buffers
+(``u_ingress/vec_data``). Sign-off's own timing of revision A gave +0.397 ns of setup slack at
+the slow corner, on the same operand-valid fanout, and +0.035 ns of hold slack at the fast
+corner.
 
 Pins
 ----
 
 Every signal pin is a 0.2 um wide Metal3 shape on the west or the east edge, 0.72 um deep.
 The table was typed from the ``make handoff`` read-back of run r21's abstract, which prints
-each side's pins. Revision B's abstract is the same as revision A's apart from its first
-line.
+each side's pins. Revision B's abstract of run r26 is the same as revision A's apart from its
+first line.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +145,8 @@ No pin is on the north or the south edge.
 
 Every port meets a buffer inside the block in both revisions, so no port pin connects
 straight to logic. The routed ECO placed an ``sg13g2_buf_4`` beside the pin of 90 ports, and
-in run r21 each lies within 62 um of its pin in both revisions. The other 12 already met a
-buffer:
+each lies within 62 um of its pin in revision A of run r21 and in revision B of run r26. The
+other 12 already met a buffer:
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +169,8 @@ buffer:
 The buffers of ``scan_out[7:0]`` and ``out_valid`` lie up to 1,418 um from their pins, along
 x and y, so these ports carry long wires inside the block (see Port timing). In run r21,
 sign-off found no port that meets logic without a buffer and no port over its transition
-limit in either revision.
+limit in either revision. In run r26, the flow's extraction of revision B has no port over
+its 0.8 ns limit.
 
 Port timing
 -----------
