@@ -214,8 +214,9 @@ wires inside the block are bounded to 3.0 ns so that a release reaches the synch
 within one cycle. ``scan_en`` and ``test_mode`` are static in the functional mode.
 
 The models give the block's side of these budgets against the clock port. The next table
-was read from run r21's models, as the largest setup and hold value of each group and the
-range of clock-to-output delays with 10 fF on your side of the pin.
+was read from revision A's models of run r21 and revision B's of run r26, as the largest setup
+and hold value of each group and the range of clock-to-output delays with 10 fF on your side
+of the pin.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +237,9 @@ range of clock-to-output delays with 10 fF on your side of the pin.
    * - ``in_*``
      - B
      - setup, hold (ns)
-     - -0.346, 1.653
-     - -0.291, 1.090
-     - -0.282, 0.786
+     - -0.382, 1.602
+     - -0.309, 1.050
+     - -0.291, 0.754
    * - ``bf_rd_en``, ``bf_rd_addr``
      - A
      - setup, hold (ns)
@@ -248,9 +249,9 @@ range of clock-to-output delays with 10 fF on your side of the pin.
    * - ``bf_rd_en``, ``bf_rd_addr``
      - B
      - setup, hold (ns)
-     - 0.706, -0.520
-     - 0.423, -0.312
-     - 0.268, -0.194
+     - 0.773, -0.524
+     - 0.458, -0.313
+     - 0.283, -0.194
    * - ``out_*``
      - A
      - clock to output (ns)
@@ -260,9 +261,9 @@ range of clock-to-output delays with 10 fF on your side of the pin.
    * - ``out_*``
      - B
      - clock to output (ns)
-     - 2.871 to 3.357
-     - 1.858 to 2.158
-     - 1.296 to 1.490
+     - 2.841 to 3.313
+     - 1.840 to 2.123
+     - 1.283 to 1.461
    * - ``bf_rd_data``
      - A
      - clock to output (ns)
@@ -272,9 +273,9 @@ range of clock-to-output delays with 10 fF on your side of the pin.
    * - ``bf_rd_data``
      - B
      - clock to output (ns)
-     - 0.969 to 1.399
-     - 0.617 to 0.861
-     - 0.418 to 0.559
+     - 0.970 to 1.383
+     - 0.618 to 0.853
+     - 0.419 to 0.555
 
 The hold values of the ingress inputs are large because the core clock reaches its port
 registers about 2.3 ns after the ``clk`` pin at the slow corner. Your clock tree must deliver
@@ -292,7 +293,7 @@ the output tables count it as part of the load, so your timer must add it to the
 your net, as OpenSTA does. It is below 15 fF on most outputs. The long wires of the
 buffers listed under Pins give 0.241 pF on ``out_valid``, 0.320 pF on ``scan_out[4]``,
 0.171 pF on ``scan_out[6]`` and 0.101 pF on ``scan_out[7]`` at the slow corner in revision A,
-and 0.285, 0.311, 0.166 and 0.102 pF in revision B.
+and 0.235, 0.303, 0.138 and 0.065 pF in revision B.
 
 Each model was written in an OpenROAD session of its own, with only that corner's cell and
 memory Liberty files and that corner's SPEF loaded. With several corners loaded in one
