@@ -305,8 +305,9 @@ Clocks
 
 The table gives the clock arrival at the block's registers, measured from the clock pin with
 an ideal edge. It is the middle of the early and late arrival, with the block's derates, from
-the session that wrote each corner's model. The port registers are the registers that an
-input port reaches or that drive an output port.
+the session that wrote each corner's model, in run r21 for revision A and in run r26 for
+revision B. The port registers are the registers that an input port reaches or that drive an
+output port.
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +346,15 @@ input port reaches or that drive an output port.
    * - ``clk``
      - 52 port registers
      - B
-     - 2.218 to 2.367, mean 2.324
-     - 1.454 to 1.549, mean 1.522
-     - 1.031 to 1.090, mean 1.076
+     - 2.201 to 2.347, mean 2.285
+     - 1.442 to 1.528, mean 1.494
+     - 1.022 to 1.072, mean 1.055
    * - ``bf_clk``
      - 43 port registers
      - B
-     - 0.439 to 0.459, mean 0.450
-     - 0.283 to 0.298, mean 0.291
-     - 0.194 to 0.209, mean 0.201
+     - 0.437 to 0.456, mean 0.448
+     - 0.282 to 0.299, mean 0.290
+     - 0.195 to 0.210, mean 0.202
 
 Sign-off's clock check puts every port register of revision A within 0.065 ns of the mean
 ``clk`` arrival and within 0.011 ns of the mean ``bf_clk`` arrival at the slow corner, against
@@ -362,9 +363,9 @@ the specification's 0.5 ns.
 Each model also gives the earliest and the latest clock arrival inside the block as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock port, which your clock
 tree tool can balance against. At the slow corner they are 1.932 to 2.454 ns for ``clk`` and
-0.253 to 0.464 ns for ``bf_clk`` in revision A, and 1.943 to 2.446 ns and 0.253 to 0.469 ns in
-revision B. The ``clk`` pin loads your tree with 0.019 pF at the slow corner, and the
-``bf_clk`` pin with 0.092 pF in revision A and 0.096 pF in revision B.
+0.253 to 0.464 ns for ``bf_clk`` in revision A, and 1.926 to 2.443 ns and 0.254 to 0.467 ns in
+revision B. The ``clk`` pin loads your tree with 0.019 pF at the slow corner in both
+revisions, and the ``bf_clk`` pin with 0.092 pF in revision A and 0.105 pF in revision B.
 
 The two clocks are asynchronous, and every crossing between them inside the block goes
 through a two-stage synchronizer.
