@@ -404,16 +404,17 @@ grid does not meet leaves the block outside the figures below.
      - 0.108% (1.30 mV)
      - 3.8%
      - 145.4 mW
-   * - B
+   * - B (run r21)
      - 0.112% (1.35 mV)
      - 0.116% (1.39 mV)
      - 3.9%
      - 145.6 mW
 
 The specification allows 3% of static IR drop on each rail, so about 2.88% of the supply is
-left for your grid and package up to the straps. Sign-off computed the drop and the power in
-run r21 at the typical corner with the activity of the workload testbench, without glitch
-power. At 1.2 V either revision draws about 121 mA on each rail.
+left for your grid and package up to the straps. Sign-off computed the drop and the power of
+both revisions in run r21 at the typical corner with the activity of the workload testbench,
+without glitch power. At 1.2 V either revision draws about 121 mA on each rail. Revision B's
+row was measured on run r21's revision B, which has 603 fewer cells than run r26's.
 
 TopMetal2
 ---------
