@@ -526,11 +526,14 @@ Revisions A and B
 -----------------
 
 Revision B adds aging margin to revision A and makes no functional change. It is built on
-revision A's final database by revision B's ECO (``flow/revb.tcl``), followed by the
-design-rule ECO (``flow/eco_rules.tcl``) at revision B's limits and the fill
-(``flow/finish.tcl``). It keeps the RTL, macros, clock tree, outline, pins and supply straps
-of revision A. Its constraints are revision A's with a larger hold uncertainty and a lower
-maximum transition, which its SDC views carry and with which its models were written.
+revision A's final database by revision B's ECO (``flow/revb.tcl``) and the design-rule ECO
+(``flow/eco_rules.tcl``) at revision B's limits, which gives the long nets drive-8 repeaters
+and stronger drivers. A last transition repair (``flow/eco_fix.tcl``) then strengthens the
+drivers of the nets still near the 0.8 ns limit and routes only those nets again, keeping
+every other net's wires, and the fill (``flow/finish.tcl``) completes the layout. Revision B
+keeps the RTL, macros, clock tree, outline, pins and supply straps of revision A. Its
+constraints are revision A's with a larger hold uncertainty and a lower maximum transition,
+which its SDC views carry and with which its models were written.
 
 .. list-table::
    :header-rows: 1
@@ -550,21 +553,22 @@ maximum transition, which its SDC views carry and with which its models were wri
      - ``build/revb/handoff``
    * - placed and routed cells
      - 108,265
-     - 108,605
+     - 109,208
    * - setup, hold slack at sign-off
      - +0.397 ns, +0.035 ns
      - +0.404 ns, +0.012 ns (60 ps of uncertainty)
-   * - sign-off in run r21
-     - passed
+   * - sign-off in run r26
+     - passed in runs r21 and r24
      - open on maximum transition
 
-In run r21 revision B added 340 cells (3,554 um2, 0.23% of the cell area), resized 625 and
-moved 256 (0.24% of the cells), against its budget of 3% added and 2% moved. Its sign-off
-found 11 pins over the 0.8 ns transition limit at the slow corner, all on one net inside the
-block that feeds lanes 0, 1 and 3 of the accumulator, with 1.048 ns at the worst. No port is
-among them, and the typical and fast corners have no pin over the limit. Take every view
-of the revision that you integrate from its own folder, because the netlist, parasitics and
-models of the two revisions differ.
+In run r26 revision B added 943 cells (17,650 um2, 1.12% of revision A's cell area), resized
+1,136 and moved 533 (0.49% of the cells), against its budget of 3% added and 2% moved. Run r26's
+flow extraction has no pin over the 0.8 ns transition limit at the slow corner and no memory
+input over its own limit. Run r21's sign-off of revision B found 11 pins over the limit at
+the slow corner, all on one net inside the block that feeds lanes 0, 1 and 3 of the
+accumulator, with 1.048 ns at the worst. Take every view of the revision that you integrate
+from its own folder, because the netlist, parasitics and models of the two revisions
+differ.
 
 Timing the block alone
 ----------------------
