@@ -561,14 +561,14 @@ which its SDC views carry and with which its models were written.
      - passed in runs r21 and r24
      - open on maximum transition
 
-In run r26 revision B added 943 cells (17,650 um2, 1.12% of revision A's cell area), resized
-1,136 and moved 533 (0.49% of the cells), against its budget of 3% added and 2% moved. Run r26's
-flow extraction has no pin over the 0.8 ns transition limit at the slow corner and no memory
-input over its own limit. Run r21's sign-off of revision B found 11 pins over the limit at
-the slow corner, all on one net inside the block that feeds lanes 0, 1 and 3 of the
-accumulator, with 1.048 ns at the worst. Take every view of the revision that you integrate
-from its own folder, because the netlist, parasitics and models of the two revisions
-differ.
+In run r26 revision B added 943 cells (17,650 um2, 1.12% of revision A's cell area),
+resized 1,136 and moved 533 (0.49% of the cells), against its budget of 3% added and 2%
+moved. Run r26's flow extraction has no pin over the 0.8 ns transition limit at the slow
+corner and no memory input over its own limit. Run r21's sign-off of revision B found 11
+pins over the limit at the slow corner, all on one net inside the block that feeds lanes 0,
+1 and 3 of the accumulator, with 1.048 ns at the worst. Take every view of the revision that
+you integrate from its own folder, because the netlist, parasitics and models of the two
+revisions differ.
 
 Timing the block alone
 ----------------------
