@@ -743,6 +743,15 @@ lane column; the lanes' own nets need that strip's vertical tracks, the router s
 as ``u_accum/u_lane0/net28146``, 303 um long in the strip, round the column's east end
 (0.343 pF against 0.080 pF), and 55 pins ended over the limit.
 
+Revision B then runs a last transition repair (``flow/eco_fix.tcl``) on the design-rule
+ECO's routed database. The design-rule ECO removes every wire and routes every net again
+inside its guides, and a net that it did not change can come out slower than the extraction
+that it read: run r22 left six pins over 0.8 ns on one unchanged net and run r26 four pins
+on two. The last repair reads the extraction of the design-rule ECO's database, strengthens
+the drivers of the nets within 5% of the limit, and routes only the changed nets among the
+kept wires of every other net, so nothing else moves. In run r26 it changed four nets and
+routed 11 again, and the final extraction had no pin over 0.8 ns.
+
 Every repair estimates the nets that it changes from placement, and the estimate reads
 shorter than the router's wire on a detoured net. Each stage therefore starts from the
 extraction of the database before it, and the margins cover the rest.
