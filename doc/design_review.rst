@@ -7,7 +7,8 @@ test or flow step that covers it. Bench runs are named by their ``+test`` plusar
 to 14 come from a second reading of the plan, rows 15 and 16 from the first implementation, and rows 17 to 19 from the
 review of the outline and the clock distribution after the first full pass, rows 20 and
 21 from the closure runs' worst paths, rows 22 to 26 from the routed ECO's misses in runs
-r18 and r19, and rows 27 and 28 from the slew misses of runs r20 to r22.
+r18 and r19, rows 27 and 28 from the slew misses of runs r20 to r22, and row 29 from those
+of runs r22 to r26.
 
 .. list-table::
    :header-rows: 1
@@ -268,5 +269,16 @@ r18 and r19, and rows 27 and 28 from the slew misses of runs r20 to r22.
        r21's revision B had 11 pins over 0.8 ns on one net, run r22's 6 on another.
      - minor
      - Revision B's design-rule ECO gives each far load of a long net within 30% of the limit
-       a chain of repeaters at most 400 um apart.
-     - Open: run r23 still has 6 pins over 0.8 ns in the flow's extraction (``signoff/pending``, runs/signoff_r21.rst).
+       a chain of drive-8 repeaters at most 400 um apart, each at the free place nearest its
+       point off the memories' halos, and drivers of at least drive 8, or a drive-8 buffer
+       beside a weaker one, on nets that cross the memories (``flow/eco_limits.tcl``).
+     - Run r26: revision B ``SIGNOFF PASS``, no pin over 0.8 ns (runs/signoff_r24.rst).
+   * - 29
+     - The design-rule ECO removes every wire and routes every net again inside its guides, so
+       a net that it did not change can come out slower than the extraction that it read:
+       run r22 left 6 pins over 0.8 ns on one unchanged net, run r26 4 pins on two.
+     - minor
+     - Revision B runs a last repair on the design-rule ECO's routed database that strengthens
+       the drivers within 5% of the limit and routes only the changed nets among the other
+       nets' kept wires (``flow/eco_fix.tcl``).
+     - Run r26: no pin over 0.8 ns in the flow's extraction after it (runs/signoff_r24.rst).

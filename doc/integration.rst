@@ -19,9 +19,8 @@ again with the same figures.
 Revision B's measured figures come from run r26 at commit 2917b48. Its stages from the
 design-rule ECO on were run by hand with the Makefile's command lines, on run r23's revision
 B ECO database, which make builds unchanged at that commit. ``make handoff-b`` then wrote
-revision B's views and read them back. Revision A is signed off. Revision B passed every
-sign-off check except maximum transition, which is still open on one net inside the block
-(see Revisions A and B). The outline, the pin places and the supply straps are set by the
+revision B's views and read them back. Both revisions are signed off, revision A in runs
+r21 and r24 and revision B in run r26. The outline, the pin places and the supply straps are set by the
 floorplan and power grid scripts, and revision B keeps those of revision A.
 
 Hand-off views
@@ -404,17 +403,17 @@ grid does not meet leaves the block outside the figures below.
      - 0.108% (1.30 mV)
      - 3.8%
      - 145.4 mW
-   * - B (run r21)
-     - 0.112% (1.35 mV)
-     - 0.116% (1.39 mV)
-     - 3.9%
-     - 145.6 mW
+   * - B
+     - 0.141% (1.69 mV)
+     - 0.110% (1.32 mV)
+     - 4.7%
+     - 146.6 mW
 
-The specification allows 3% of static IR drop on each rail, so about 2.88% of the supply is
-left for your grid and package up to the straps. Sign-off computed the drop and the power of
-both revisions in run r21 at the typical corner with the activity of the workload testbench,
-without glitch power. At 1.2 V either revision draws about 121 mA on each rail. Revision B's
-row was measured on run r21's revision B, which has 603 fewer cells than run r26's.
+The specification allows 3% of static IR drop on each rail, so about 2.86% of the supply is
+left for your grid and package up to the straps. Sign-off computed the drop and the power at
+the typical corner with the activity of the workload testbench, without glitch power, in run
+r21 for revision A and in run r26 for revision B. At 1.2 V either revision draws about 122 mA
+on each rail.
 
 TopMetal2
 ---------
@@ -556,17 +555,15 @@ which its SDC views carry and with which its models were written.
      - 109,208
    * - setup, hold slack at sign-off
      - +0.397 ns, +0.035 ns
-     - +0.404 ns, +0.012 ns (60 ps of uncertainty)
-   * - sign-off in run r26
+     - +0.577 ns, +0.011 ns (60 ps of uncertainty)
+   * - sign-off
      - passed in runs r21 and r24
-     - open on maximum transition
+     - passed in run r26
 
 In run r26 revision B added 943 cells (17,650 um2, 1.12% of revision A's cell area),
 resized 1,136 and moved 533 (0.49% of the cells), against its budget of 3% added and 2%
 moved. Run r26's flow extraction has no pin over the 0.8 ns transition limit at the slow
-corner and no memory input over its own limit. Run r21's sign-off of revision B found 11
-pins over the limit at the slow corner, all on one net inside the block that feeds lanes 0,
-1 and 3 of the accumulator, with 1.048 ns at the worst. Take every view of the revision that
+corner and no memory input over its own limit, and its sign-off passed every check. Take every view of the revision that
 you integrate from its own folder, because the netlist, parasitics and models of the two
 revisions differ.
 

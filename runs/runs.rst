@@ -375,6 +375,35 @@ measured because the run stopped before that stage.
      - 0
      - 0 router violations; 6 pins over 0.8 ns at sign-off (worst 0.892 ns)
      - 109,100 cells, 0.68% added
+   * - r24
+     - commit d810c93, ``RECORD=1 make signoff`` from run r21's databases; revision B stopped
+       after a preview of its design-rule ECO on run r23's revision B database
+     - revision A's sign-off; revision B's preview through the flow's extraction
+     - A +0.397 sign-off; B preview +0.044 flow's extraction
+     - 0
+     - A +0.035 fast, sign-off; B preview -0.015 fast, flow (60 ps)
+     - 0
+     - A ``SIGNOFF PASS``; B preview 55 pins over 0.8 ns (repeaters on the expected route)
+     - A 108,265 cells; B 109,418 cells
+   * - r25
+     - commit 49a1bb7, revision B's stages from the design-rule ECO by hand on run r23's
+       revision B ECO database
+     - revision B's flow's extraction
+     - +0.388 flow's extraction
+     - 0
+     - -0.008 fast, flow (60 ps)
+     - 0
+     - 0 router violations; 1 pin over 0.8 ns (0.807 ns)
+     - 109,122 cells
+   * - r26
+     - commits 82cf0cc and 2917b48 (last repair with the other wires kept), as r25
+     - revision B's sign-off and release run
+     - +0.398 flow's extraction; +0.577 sign-off
+     - 0
+     - -0.010 fast, flow (60 ps); +0.011 fast, sign-off
+     - 0
+     - 0 router violations; no pin over 0.8 ns; ``SIGNOFF PASS``
+     - 109,208 cells, 1.12% added
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -388,5 +417,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``k9_clock_distribution.rst`` (k1 to k9, c1), ``p3_congestion.rst`` (b4, p3, k10),
 ``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10), ``signoff_r18.rst``
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
-r19), ``signoff_r20.rst`` (r20, release 1.0) and ``signoff_r21.rst`` (r21, release 1.1,
-and r22, r23).
+r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
+and r22, r23) and ``signoff_r24.rst`` (r24 to r26).
