@@ -7,8 +7,8 @@ test or flow step that covers it. Bench runs are named by their ``+test`` plusar
 to 14 come from a second reading of the plan, rows 15 and 16 from the first implementation, and rows 17 to 19 from the
 review of the outline and the clock distribution after the first full pass, rows 20 and
 21 from the closure runs' worst paths, rows 22 to 26 from the routed ECO's misses in runs
-r18 and r19, rows 27 and 28 from the slew misses of runs r20 to r22, and row 29 from those
-of runs r22 to r26.
+r18 and r19, rows 27 and 28 from the slew misses of runs r20 to r22, row 29 from those
+of runs r22 to r26, and row 30 from trace t1 of revision B's clock arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,14 @@ of runs r22 to r26.
        the drivers within 5% of the limit and routes only the changed nets among the other
        nets' kept wires (``flow/eco_fix.tcl``).
      - Run r26: no pin over 0.8 ns in the flow's extraction after it (runs/signoff_r24.rst).
+   * - 30
+     - The clock distribution's Metal5 branches run beside long signal nets with no spacing
+       rule, so a branch's capacitance can be mostly coupling and follow its neighbours'
+       routing: ``clock_branch_2_2`` (766 um) had 0.167 pF of coupling in revision A, 0.079
+       pF of it to one signal net, and revision B's ECO, which routed that net again on
+       Metal3, clocked ``u_egress/out_data[14]`` 72 ps earlier at the slow corner.
+     - minor
+     - None yet: sign-off's clock checks pass in both revisions. A double-spacing
+       non-default rule on the distribution's nets would bound the coupling, at the cost of
+       routing revision A again; it was not tried.
+     - Trace t1 (runs/signoff_r27.rst).

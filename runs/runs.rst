@@ -404,6 +404,34 @@ measured because the run stopped before that stage.
      - 0
      - 0 router violations; no pin over 0.8 ns; ``SIGNOFF PASS``
      - 109,208 cells, 1.12% added
+   * - r27
+     - commit 6a5c4f9 (release 1.2's design, flow and sign-off configuration), clean
+       checkout, ``RECORD=1 make signoff``, from runs r24 and r26's databases
+     - sign-off of both revisions, every stage under make
+     - A +0.204 flow's extraction, +0.397 sign-off; B +0.398 flow's extraction, +0.577 sign-off
+     - 0
+     - A +0.019 fast, flow, +0.035 sign-off; B -0.010 fast, flow (60 ps), +0.011 sign-off
+     - 0
+     - 0 router violations; ``SIGNOFF PASS`` in both revisions, 14 own checks passed
+     - A 108,265 cells, 52.31%; B 109,208 cells, 1.12% added
+   * - r28
+     - commit 6a5c4f9, clean checkout, empty build folder, ``make finish`` and ``make revb``
+     - both revisions' final databases
+     - +0.204 flow's extraction
+     - 0
+     - +0.019 fast, flow
+     - 0
+     - 0 router violations; every database byte for byte run r24's and r26's
+     - 108,265 cells
+   * - t1
+     - runs r24 and r26's routed databases and flow extractions
+     - trace of revision B's port-register clock arrival
+     -
+     -
+     -
+     -
+     -
+     - a clock branch's coupling to a rerouted signal net moves a port register's clock 72 ps
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -418,4 +446,4 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10), ``signoff_r18.rst``
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
 r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
-and r22, r23) and ``signoff_r24.rst`` (r24 to r26).
+and r22, r23), ``signoff_r24.rst`` (r24 to r26) and ``signoff_r27.rst`` (r27, r28, t1).

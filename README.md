@@ -9,7 +9,8 @@ vectors, which the beamformer reads on its own clock. It is built flat in IHP SG
 
 ![Routed layout, run r21](runs/r21_routed_small.png)
 
-*Routed layout of revision A, run r21 (commit 24403b2), which run r24 rebuilt unchanged:
+*Routed layout of revision A, run r21 (commit 24403b2), which runs r24, r27 and r28 rebuilt
+byte for byte:
 accumulator lanes west, Jacobi engine in the middle, projector, weight projection and
 beamformer port east.*
 
@@ -17,63 +18,65 @@ beamformer port east.*
 
 Release 1.2 is the design and flow of commit 2917b48. **Both revisions are signed off.**
 
-- revision A, run r24 (`RECORD=1 make signoff` at commit d810c93, whose sign-off
-  configuration for revision A is that of 2917b48, and whose scripts differ from 2917b48's
-  only where revision B takes them): `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-- revision A with the release bars, on run r21's revision A database from a checkout of
-  commit a54a16a, whose sign-off configuration for revision A is also that of 2917b48:
-  `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-- revision B, run r26 at commit 2917b48: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
-- revision B with the release bars, run r26 at commit 2917b48: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
+Run r27 is one `RECORD=1 make signoff` on a clean checkout of commit 6a5c4f9, whose design,
+flow and sign-off configuration are those of 2917b48 (the commits between them change
+records and documents only). It built both revisions and their views under make and signed
+them off, and every own check passed (runs/signoff_r27.rst):
 
-Run r24 started on a clean checkout with run r21's databases in its build folder. make ran
-revision A's design-rule ECO again, because its script had changed, and every stage after
-it, and revision A's final DEF and netlist came out byte for byte those of run r21, so the
-release run of revision A on run r21's database stands for it. Revision B's stages from the
-design-rule ECO on ran by hand in run r26 with the Makefile's command lines at 8 threads,
-on the revision B ECO database that make builds unchanged at that commit, and then its
-views, its change budget check and its two sign-off runs (runs/signoff_r24.rst). No single
-`make signoff` has built and signed off both revisions at commit 2917b48.
+- revision A: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+- revision B: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
+- the project's own checks in `scripts/signoff.sh`: 14 passed, 0 failed
+- revision A with the release bars, on run r21's revision A database from a checkout of
+  commit a54a16a, whose sign-off configuration for revision A is that of 2917b48, and which
+  runs r24, r27 and r28 rebuilt byte for byte: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+- revision B with the release bars, run r26 at commit 2917b48, on the database that runs r27
+  and r28 rebuilt byte for byte: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
+
+Run r27's build folder started with runs r24 and r26's databases. make ran revision A's
+design-rule ECO and every later stage again, and all of revision B's stages, and each
+database came out byte for byte that of runs r24 and r26. Run r28 built both revisions from
+an empty build folder at the same commit and thread count: its databases, from the
+synthesized netlist to each revision's final DEF and Verilog, are byte for byte those of
+runs r24 and r26.
 
 Release 1.1 (commit fc43f06, run r21, runs/signoff_r21.rst) signed off revision A only, and
 release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) neither revision. The figures
-below come from run r24 for revision A and run r26 for revision B unless a row names another
-run.
+below come from run r27 unless a row names another run.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Revision A's figures are from its
-sign-off in run r24, which repeated run r21's on the same database; "flow" marks the flow's
-own extraction.
+Each figure names the run and commit that gave it. Run r27's figures are those of runs r24
+(revision A) and r26 (revision B), whose databases it rebuilt byte for byte; "flow" marks
+the flow's own extraction.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS +0.397 ns; revision B +0.577 ns | r24, d810c93; r26, 2917b48 |
-| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r24, d810c93; r26, 2917b48 |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B +0.011 ns | r24, d810c93; r26, 2917b48 |
-| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r24 and r26 |
-| power at the workload | none | 145.39 mW at the typical corner; revision B 146.61 mW | r24, d810c93; r26, 2917b48 |
-| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r24, d810c93 |
-| utilization | 52% (51.5% to 52.5% routed) | 52.31% routed; 49.53% placed, within 49.0% to 52.5%; revision B 52.72% | r24, d810c93; r26, 2917b48 |
-| macros | 15, apart | 15, at least 12 um apart | r24, d810c93 |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.635 ns, 0.310 ns | r24, d810c93, scripts/check_clocks.tcl |
-| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.688 ns, 0.021 ns | r24, d810c93, scripts/check_clocks.tcl |
-| memory clock lead | 0.3 ns, within 0.15 ns | 0.274 to 0.393 ns ahead of the register mean | r24, d810c93, scripts/check_clocks.tcl |
-| clock-pin slew at typical | 150 ps | 67.4 ps by sign-off, 69.7 ps by the own check; revision B 68.4 ps by sign-off | r24, d810c93; r26, 2917b48 |
-| port register skew | 0.5 ns | 0.065 ns; revision B 0.104 ns | r24, d810c93; r26, 2917b48 |
-| hold buffers | under 10% of cell area | 766 cells, 0.79% of cell area | r24, d810c93 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in both revisions, memory inputs within their own 0.5952 ns | r24, d810c93; r26, 2917b48 |
-| capacitance | Liberty's limits | no pin over in either revision | r24, d810c93; r26, 2917b48 |
-| port buffers | one at each switching port | every port buffered in both revisions | r24, d810c93; r26, 2917b48 |
-| static IR drop | 3% per rail | 0.113% (1.35 mV); revision B 0.141% (1.69 mV) | r24, d810c93; r26, 2917b48 |
-| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r24, d810c93; r26, 2917b48 |
-| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r24, d810c93; r26, 2917b48 |
-| revision B change budget | 3% cells added, 2% moved | 1.12% of cell area added (943 cells), 0.49% of cells moved, 1,136 resized | r26, 2917b48, scripts/check_revb.py |
-| gate simulation | every run from 3 random starts and all ones | 14 of 14 items in both revisions | r24, d810c93; r26, 2917b48 |
-| equivalence of layout and synthesis | equal | passes in both revisions | r24, d810c93; r26, 2917b48 |
-| RTL against netlist | equal | passes in both revisions | r24, d810c93; r26, 2917b48 |
-| bench mutants caught | every survivor explained | 28 of 30, control 18 of 20, in both revisions | r24, d810c93; r26, 2917b48; runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r24, d810c93; r26, 2917b48 |
+| core clock `clk`, slow corner | 7.352 ns | WNS +0.397 ns; revision B +0.577 ns | r27, 6a5c4f9 |
+| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r27, 6a5c4f9 |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B +0.011 ns | r27, 6a5c4f9 |
+| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r27 |
+| power at the workload | none | 145.39 mW at the typical corner; revision B 146.61 mW | r27, 6a5c4f9 |
+| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r27, 6a5c4f9 |
+| utilization | 52% (51.5% to 52.5% routed) | 52.31% routed; 49.53% placed, within 49.0% to 52.5%; revision B 52.72% | r27, 6a5c4f9 |
+| macros | 15, apart | 15, at least 12 um apart | r27, 6a5c4f9 |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.635 ns, 0.310 ns | r27, 6a5c4f9, scripts/check_clocks.tcl |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.688 ns, 0.021 ns | r27, 6a5c4f9, scripts/check_clocks.tcl |
+| memory clock lead | 0.3 ns, within 0.15 ns | 0.274 to 0.393 ns ahead of the register mean | r27, 6a5c4f9, scripts/check_clocks.tcl |
+| clock-pin slew at typical | 150 ps | 67.4 ps by sign-off, 69.7 ps by the own check; revision B 68.4 ps by sign-off | r27, 6a5c4f9 |
+| port register skew | 0.5 ns | 0.065 ns; revision B 0.104 ns | r27, 6a5c4f9 |
+| hold buffers | under 10% of cell area | 766 cells, 0.79% of cell area | r27, 6a5c4f9 |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in both revisions, memory inputs within their own 0.5952 ns | r27, 6a5c4f9 |
+| capacitance | Liberty's limits | no pin over in either revision | r27, 6a5c4f9 |
+| port buffers | one at each switching port | every port buffered in both revisions | r27, 6a5c4f9 |
+| static IR drop | 3% per rail | 0.113% (1.35 mV); revision B 0.141% (1.69 mV) | r27, 6a5c4f9 |
+| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r27, 6a5c4f9 |
+| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r27, 6a5c4f9 |
+| revision B change budget | 3% cells added, 2% moved | 1.12% of cell area added (943 cells), 0.49% of cells moved, 1,136 resized | r27, 6a5c4f9, scripts/check_revb.py |
+| gate simulation | every run from 3 random starts and all ones | 14 of 14 items in both revisions | r27, 6a5c4f9 |
+| equivalence of layout and synthesis | equal | passes in both revisions | r27, 6a5c4f9 |
+| RTL against netlist | equal | passes in both revisions | r27, 6a5c4f9 |
+| bench mutants caught | every survivor explained | 28 of 30, control 18 of 20, in both revisions | r27, 6a5c4f9; runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r27, 6a5c4f9 |
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -134,26 +137,26 @@ without the scan outputs.
 
 ## Open items
 
-- No single `make signoff` has built and signed off both revisions at the release commit.
-  Revision A's sign-off is run r24's at commit d810c93, whose sign-off configuration for
-  revision A is that of 2917b48, and revision B's stages after its ECO ran by hand in run
-  r26 with the Makefile's command lines (runs/signoff_r24.rst). The release run of
-  revision A ran on run r21's database, which run r24 rebuilt byte for byte.
-- Revision B's flow report gives hold -0.010 ns at the fast corner in run r26 where
-  sign-off passes hold with 60 ps (+0.011 ns); on run r20's worst such path the flow is 33
-  ps more pessimistic than sign-off, not from its several corners (runs/signoff_r21.rst).
-- Revision B's design-rule ECO removes every wire and routes every net again, the clock
-  nets among them: the mean `clk` arrival at revision B's port registers moved from 2.324
-  ns in run r21 to 2.285 ns in run r26 with the clock tree's cells held, most likely from
-  that rerouting, which was not traced. Revision B's last repair (`flow/eco_fix.tcl`) keeps
-  the other nets' wires, and the design-rule ECO does not.
+- Revision B's flow report gives hold -0.010 ns at the fast corner in runs r26 and r27
+  where sign-off passes hold with 60 ps (+0.011 ns). The worst such path, a scan shift
+  path, reads +0.023 ns in sign-off's shift mode; the clock arrivals at its two registers
+  differ by about 22 ps between the two timers, although both read the same capacitance on
+  the clock distribution's nets compared. Where they part was not traced
+  (runs/signoff_r27.rst).
+- The clock distribution's nets have no spacing rule. Revision B's ECO routed a long signal
+  net that had run on Metal5 beside a clock branch again on Metal3, and the branch's
+  capacitance fell from 0.201 to 0.153 pF, which clocks `u_egress/out_data[14]` 72 ps
+  earlier and moved the mean `clk` arrival at the port registers from 2.324 ns (revision
+  A) to 2.285 ns (revision B) at the slow corner (trace t1, runs/signoff_r27.rst;
+  doc/design_review.rst, row 30). Sign-off's clock checks pass in both revisions.
 - The routed ECO repairs setup on the placement estimate only: a setup repair on the
   extraction crashed in OpenROAD's resizer (probe e1, runs/r19_routed_eco.rst).
 - The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
   since b3 (doc/design_review.rst, row 20). They pass in runs r18 to r21.
-- Runs r21 and r24 started from earlier runs' databases through the routed ECO, which runs
-  r18 and r19 built from the same stage inputs; no run has built both revisions from an empty
-  build folder with this flow.
-- DRC ran without the kit's extra rules (as at a release) and without density.
+- Run r27 started from runs r24 and r26's databases. Run r28 rebuilt revision A from an
+  empty build folder byte for byte, and revision B after it, but no sign-off ran on an
+  empty-folder build.
+- DRC ran without the kit's extra rules (as at a release) and without density: the block
+  carries no metal fill.
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
