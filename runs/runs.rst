@@ -412,7 +412,8 @@ measured because the run stopped before that stage.
      - 0
      - A +0.019 fast, flow, +0.035 sign-off; B -0.010 fast, flow (60 ps), +0.011 sign-off
      - 0
-     - 0 router violations; ``SIGNOFF PASS`` in both revisions, 14 own checks passed
+     - 0 router violations; ``SIGNOFF PASS`` in both revisions, 14 own checks passed;
+       revision A's release run ``SIGNOFF PASS``
      - A 108,265 cells, 52.31%; B 109,208 cells, 1.12% added
    * - r28
      - commit 6a5c4f9, clean checkout, empty build folder, ``make finish`` and ``make revb``

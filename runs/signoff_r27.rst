@@ -75,10 +75,19 @@ ns, each memory clock pin 0.274 to 0.393 ns ahead of the register mean (plan 0.3
 ns); ``scripts/check_revb.py``: 943 cells added, 17,650 um2, 1.12% of cell area; 533 cells
 moved, 0.49%; 1,136 resized.
 
-The release runs (``--release``) of both revisions are those of release 1.2: revision A's
-on run r21's database from a checkout of commit a54a16a, revision B's in run r26 at commit
-2917b48 (runs/signoff_r21.rst, runs/signoff_r24.rst). Both databases are byte for byte the
-ones that run r27 signed off.
+Once revision A's recorded run had ended, ``signoff run signoff/rfi_engine.toml --release``
+ran in the same checkout on the same database, with its own output folder, beside revision
+B's recorded run:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2218 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Revision B's release run was not repeated: run r26's, at commit 2917b48 with the same
+sign-off configuration, ran on the database that run r27 rebuilt byte for byte
+(``SIGNOFF PASS rfi_engine_revb: 31 passed``, runs/signoff_r24.rst).
 
 Run r28: both revisions from an empty build folder
 --------------------------------------------------

@@ -26,9 +26,8 @@ them off, and every own check passed (runs/signoff_r27.rst):
 - revision A: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
 - revision B: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
 - the project's own checks in `scripts/signoff.sh`: 14 passed, 0 failed
-- revision A with the release bars, on run r21's revision A database from a checkout of
-  commit a54a16a, whose sign-off configuration for revision A is that of 2917b48, and which
-  runs r24, r27 and r28 rebuilt byte for byte: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+- revision A with the release bars, run r27 at commit 6a5c4f9 on the database that it had
+  just signed off: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
 - revision B with the release bars, run r26 at commit 2917b48, on the database that runs r27
   and r28 rebuilt byte for byte: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
 
