@@ -423,6 +423,62 @@ draws nothing on TopMetal2. The abstract closes every layer from Metal1 to TopMe
 whole outline, so you can route across the block only on TopMetal2, which also carries your
 grid there.
 
+Metal fill and density
+----------------------
+
+The GDS carries no metal or active fill, and the block's sign-off runs the kit's main DRC
+rules without its density rules. The chip's fill must cover the block. Probe f1 (run r24's
+revision A database) placed the kit's Metal and TopMetal fill in the block's top cell, kept
+off the memories, the row cells' Metal1 and TopMetal2. LVS and the main rules still passed,
+but six density rules failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 16
+
+   * - layer
+     - global minimum
+     - without fill
+     - with fill
+   * - Activ
+     - 35%
+     - 31.25%
+     - 31.25%
+   * - Metal1
+     - 35%
+     - 25.63%
+     - 27.40%
+   * - Metal2
+     - 35%
+     - 14.99%
+     - 37.24%
+   * - Metal3
+     - 35%
+     - 19.26%
+     - 39.44%
+   * - Metal4
+     - 35%
+     - 15.30%
+     - 47.01%
+   * - Metal5
+     - 35%
+     - 6.64%
+     - 45.41%
+   * - TopMetal1
+     - 25%
+     - 10.60%
+     - 28.09%
+   * - TopMetal2
+     - 25%
+     - 0%
+     - 0%
+
+Note that the block cannot meet Activ and Metal1 density on its own, because row cells and
+memories cover about 96% of the outline. TopMetal2 density is yours, with your grid. Five
+800 um windows over the Jacobi channel stay under 25% on Metal2, where the gaps between
+routes are narrower than a fill square with its spacing. ``flow/fill.py`` adds the fill to a
+copy of the final GDS and is not part of the build. The record is runs/f1_fill.rst.
+
 Resets and modes
 ----------------
 

@@ -433,6 +433,15 @@ measured because the run stopped before that stage.
      -
      -
      - a clock branch's coupling to a rerouted signal net moves a port register's clock 72 ps
+   * - f1
+     - commit 7c7e28a, run r24's revision A database, ``flow/fill.py``
+     - the kit's metal fill on the final GDS, sign-off's drc with density and lvs
+     -
+     -
+     -
+     -
+     - main rules and lvs pass; 13 density markers on 6 rules
+     - Metal2 to TopMetal1 over their minimums, Activ 31.25% and Metal1 27.40%
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -447,4 +456,4 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10), ``signoff_r18.rst``
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
 r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
-and r22, r23), ``signoff_r24.rst`` (r24 to r26) and ``signoff_r27.rst`` (r27, r28, t1).
+and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1) and ``f1_fill.rst`` (f1).

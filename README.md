@@ -155,7 +155,11 @@ without the scan outputs.
 - Run r27 started from runs r24 and r26's databases. Run r28 rebuilt revision A from an
   empty build folder byte for byte, and revision B after it, but no sign-off ran on an
   empty-folder build.
-- DRC ran without the kit's extra rules (as at a release) and without density: the block
-  carries no metal fill.
+- DRC ran without the kit's extra rules (as at a release) and without density, and the block
+  carries no fill. Probe f1 added the kit's metal fill to revision A's GDS (`flow/fill.py`,
+  outside the build). LVS and the main rules passed with it, and six density rules still
+  failed: global Activ 31.25% and Metal1 27.40% against 35%, TopMetal2 0% against 25% (left
+  to the chip), and 10 windows on Metal1, Metal2 and Metal5 under 25% (runs/f1_fill.rst,
+  doc/integration.rst).
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
