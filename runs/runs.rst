@@ -433,6 +433,27 @@ measured because the run stopped before that stage.
      -
      -
      - a clock branch's coupling to a rerouted signal net moves a port register's clock 72 ps
+   * - r29
+     - commit bb1b67b (release 1.2's design), clean checkout, empty build folder,
+       ``RECORD=1 make signoff``
+     - both revisions from synthesis, their views and their sign-off
+     - A +0.204 flow's extraction, +0.397 sign-off; B +0.398 flow's extraction, sign-off's slack check passed
+     - 0
+     - A +0.019 fast, flow, +0.035 sign-off; B -0.010 fast, flow (60 ps), sign-off's slack check passed
+     - 0
+     - 0 router violations; revision A ``SIGNOFF PASS``, and with the release bars;
+       revision B's sign-off stopped unfinished, 23 checks passed, none failed
+     - A 108,265 cells, 52.31%; B 109,208 cells, 1.12% added; every database byte for byte
+       runs r24 and r26's
+   * - t2
+     - run r26's revision B database and flow extraction
+     - trace of the flow's revision B hold figure against sign-off's
+     -
+     -
+     - -0.0097 with one corner or two loaded, and in shift mode
+     -
+     -
+     - the 20 ps lie between the flow's timer and sign-off's
    * - f1
      - commit 7c7e28a, run r24's revision A database, ``flow/fill.py``
      - the kit's metal fill on the final GDS, sign-off's drc with density and lvs
@@ -456,4 +477,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10), ``signoff_r18.rst``
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
 r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
-and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1) and ``f1_fill.rst`` (f1).
+and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1), ``f1_fill.rst`` (f1) and
+``signoff_r29.rst`` (r29, t2).

@@ -33,10 +33,18 @@ them off, and every own check passed (runs/signoff_r27.rst):
 
 Run r27's build folder started with runs r24 and r26's databases. make ran revision A's
 design-rule ECO and every later stage again, and all of revision B's stages, and each
-database came out byte for byte that of runs r24 and r26. Run r28 built both revisions from
-an empty build folder at the same commit and thread count: its databases, from the
-synthesized netlist to each revision's final DEF and Verilog, are byte for byte those of
+database came out byte for byte that of runs r24 and r26. Runs r28 and r29 built both
+revisions from an empty build folder at the same thread count, and their databases, from
+the synthesized netlist to each revision's final DEF and Verilog, are byte for byte those of
 runs r24 and r26.
+
+Run r29 is `RECORD=1 make signoff` on a clean checkout of commit bb1b67b, with the same
+design, flow and sign-off configuration, from an empty build folder (runs/signoff_r29.rst).
+It signed off revision A (`SIGNOFF PASS rfi_engine: 29 passed`, and `SIGNOFF PASS
+rfi_engine: 30 passed` with the release bars), and 13 of its own checks passed with none
+failed. Its revision B sign-off was stopped unfinished after about 90 minutes with 23 checks passed
+and none failed, while lvs, rtl, gatesim, mutants and ir were still running. So no single
+`make signoff` from an empty build folder has yet finished both revisions.
 
 Release 1.1 (commit fc43f06, run r21, runs/signoff_r21.rst) signed off revision A only, and
 release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) neither revision. The figures
@@ -136,12 +144,12 @@ without the scan outputs.
 
 ## Open items
 
-- Revision B's flow report gives hold -0.010 ns at the fast corner in runs r26 and r27
-  where sign-off passes hold with 60 ps (+0.011 ns). The worst such path, a scan shift
-  path, reads +0.023 ns in sign-off's shift mode; the clock arrivals at its two registers
-  differ by about 22 ps between the two timers, although both read the same capacitance on
-  the clock distribution's nets compared. Where they part was not traced
-  (runs/signoff_r27.rst).
+- Revision B's flow report gives hold -0.010 ns at the fast corner in runs r26, r27 and r29
+  where sign-off passes hold with 60 ps (+0.011 ns). The worst such path, a scan shift path
+  between two clock regions, reads the same -0.010 ns in the flow's timer with the fast
+  corner loaded alone and in shift mode, and +0.023 ns in sign-off's shift mode, so the
+  20 ps lie between the two timers (trace t2, runs/signoff_r29.rst). A hold margin of
+  about 25 ps in revision B's last repair would close the flow's figure. It was not run.
 - The clock distribution's nets have no spacing rule. Revision B's ECO routed a long signal
   net that had run on Metal5 beside a clock branch again on Metal3, and the branch's
   capacitance fell from 0.201 to 0.153 pF, which clocks `u_egress/out_data[14]` 72 ps
@@ -152,9 +160,10 @@ without the scan outputs.
   extraction crashed in OpenROAD's resizer (probe e1, runs/r19_routed_eco.rst).
 - The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
   since b3 (doc/design_review.rst, row 20). They pass in runs r18 to r21.
-- Run r27 started from runs r24 and r26's databases. Run r28 rebuilt revision A from an
-  empty build folder byte for byte, and revision B after it, but no sign-off ran on an
-  empty-folder build.
+- No single `make signoff` from an empty build folder has finished both revisions. Run r29
+  signed off revision A from an empty build folder, and its revision B sign-off was stopped
+  unfinished with 23 checks passed and none failed. Revision B's database is byte for byte
+  the one that run r27 signed off (runs/signoff_r29.rst).
 - DRC ran without the kit's extra rules (as at a release) and without density, and the block
   carries no fill. Probe f1 added the kit's metal fill to revision A's GDS (`flow/fill.py`,
   outside the build). LVS and the main rules passed with it, and six density rules still
