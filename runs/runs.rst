@@ -442,7 +442,7 @@ measured because the run stopped before that stage.
      - A +0.019 fast, flow, +0.035 sign-off; B -0.010 fast, flow (60 ps), sign-off's slack check passed
      - 0
      - 0 router violations; revision A ``SIGNOFF PASS``, and with the release bars;
-       revision B's sign-off stopped unfinished, 23 checks passed, none failed
+       revision B's sign-off stopped unfinished, 25 checks passed, none failed
      - A 108,265 cells, 52.31%; B 109,208 cells, 1.12% added; every database byte for byte
        runs r24 and r26's
    * - t2

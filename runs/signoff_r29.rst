@@ -52,9 +52,9 @@ when the time set aside for the run was up, with these checks passed and none fa
 
    lock, design, size, structure, equiv, placement, crossings, antenna, coverage, bench,
    frozen, grid, drc, parasitics, electrical, slack, corners, constrained, clocks,
-   exceptions, sdc, routing, power
+   exceptions, sdc, routing, power, lvs, ir
 
-lvs, rtl, gatesim, mutants and ir were still running, and ``scripts/signoff.sh`` had not yet
+rtl, gatesim and mutants were still running, and ``scripts/signoff.sh`` had not yet
 judged revision B's verdict. So run r29 signed off revision A from an empty build folder,
 and revision B's sign-off from an empty build folder did not finish. Revision B's database
 is byte for byte the one that run r27 signed off (``SIGNOFF PASS rfi_engine_revb: 30

@@ -42,8 +42,8 @@ Run r29 is `RECORD=1 make signoff` on a clean checkout of commit bb1b67b, with t
 design, flow and sign-off configuration, from an empty build folder (runs/signoff_r29.rst).
 It signed off revision A (`SIGNOFF PASS rfi_engine: 29 passed`, and `SIGNOFF PASS
 rfi_engine: 30 passed` with the release bars), and 13 of its own checks passed with none
-failed. Its revision B sign-off was stopped unfinished after about 90 minutes with 23 checks passed
-and none failed, while lvs, rtl, gatesim, mutants and ir were still running. So no single
+failed. Its revision B sign-off was stopped unfinished after about 90 minutes with 25 checks passed
+and none failed, while rtl, gatesim and mutants were still running. So no single
 `make signoff` from an empty build folder has yet finished both revisions.
 
 Release 1.1 (commit fc43f06, run r21, runs/signoff_r21.rst) signed off revision A only, and
@@ -162,7 +162,7 @@ without the scan outputs.
   since b3 (doc/design_review.rst, row 20). They pass in runs r18 to r21.
 - No single `make signoff` from an empty build folder has finished both revisions. Run r29
   signed off revision A from an empty build folder, and its revision B sign-off was stopped
-  unfinished with 23 checks passed and none failed. Revision B's database is byte for byte
+  unfinished with 25 checks passed and none failed. Revision B's database is byte for byte
   the one that run r27 signed off (runs/signoff_r29.rst).
 - DRC ran without the kit's extra rules (as at a release) and without density, and the block
   carries no fill. Probe f1 added the kit's metal fill to revision A's GDS (`flow/fill.py`,
