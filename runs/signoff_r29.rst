@@ -45,7 +45,7 @@ From ``scripts/signoff.sh``:
    SIGNOFF PARTIAL rfi_engine_revb_before (not signed off): 4 passed; open: electrical; not applicable: record; not run: ...
 
 Revision B's recorded sign-off started once the run before its ECO had ended and revision
-B's views and the own checks had passed. It was stopped unfinished about 90 minutes later,
+B's views and the own checks had passed. It was stopped unfinished, its last check (ir) having passed at 4,788 s,
 when the time set aside for the run was up, with these checks passed and none failed:
 
 ::

@@ -42,7 +42,7 @@ Run r29 is `RECORD=1 make signoff` on a clean checkout of commit bb1b67b, with t
 design, flow and sign-off configuration, from an empty build folder (runs/signoff_r29.rst).
 It signed off revision A (`SIGNOFF PASS rfi_engine: 29 passed`, and `SIGNOFF PASS
 rfi_engine: 30 passed` with the release bars), and 13 of its own checks passed with none
-failed. Its revision B sign-off was stopped unfinished after about 90 minutes with 25 checks passed
+failed. Its revision B sign-off was stopped unfinished with 25 checks passed
 and none failed, while rtl, gatesim and mutants were still running. So no single
 `make signoff` from an empty build folder has yet finished both revisions.
 
