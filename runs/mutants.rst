@@ -55,6 +55,14 @@ or ``design.json``. The final run on commit 6dce518 ended:
      - 28 of 30, 93.3%
      - 17 of 20, 85%
      - 27, 30, 92, 99, 104
+   * - r26, revision B, commit 2917b48
+     - 28 of 30, 93.3%
+     - 18 of 20, 90%
+     - 27, 30, 92, 99
+   * - r30, both revisions, commit f72fa74
+     - 28 of 30, 93.3%
+     - 17 of 20, 85%
+     - 27, 30, 92, 99, 102 (the ``queue_pop`` mutant, 104 in the draw above)
 
 The bars are 85% and 70%. Three more mutants of the draw over all modules (3, 6 and 9) were
 proved equivalent and replaced in every run. The first measurement set mutant 104 aside by rule

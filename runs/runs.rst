@@ -463,6 +463,17 @@ measured because the run stopped before that stage.
      -
      - main rules and lvs pass; 13 density markers on 6 rules
      - Metal2 to TopMetal1 over their minimums, Activ 31.25% and Metal1 27.40%
+   * - r30
+     - commit f72fa74 (release 1.2's design), clean checkout, run r29's build folder,
+       ``RECORD=1 make signoff``
+     - views checked again, both revisions' sign-off and the own checks; no stage rebuilt
+     - A +0.397 sign-off; B +0.577 sign-off
+     - 0
+     - A +0.035, B +0.011 sign-off (60 ps)
+     - 0
+     - 0 router violations; revision A and revision B ``SIGNOFF PASS``, own checks 14 passed,
+       0 failed
+     - run r29's databases
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -477,5 +488,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 ``r17_baseline.rst`` (r17), ``s10_select_copies.rst`` (b5, s10), ``signoff_r18.rst``
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
 r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
-and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1), ``f1_fill.rst`` (f1) and
-``signoff_r29.rst`` (r29, t2).
+and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1), ``f1_fill.rst`` (f1),
+``signoff_r29.rst`` (r29, t2) and ``signoff_r30.rst`` (r30).

@@ -9,8 +9,8 @@ vectors, which the beamformer reads on its own clock. It is built flat in IHP SG
 
 ![Routed layout, run r21](runs/r21_routed_small.png)
 
-*Routed layout of revision A, run r21 (commit 24403b2), which runs r24, r27 and r28 rebuilt
-byte for byte:
+*Routed layout of revision A, run r21 (commit 24403b2), which runs r24 and r27 to r30 rebuilt
+or kept byte for byte:
 accumulator lanes west, Jacobi engine in the middle, projector, weight projection and
 beamformer port east.*
 
@@ -18,72 +18,70 @@ beamformer port east.*
 
 Release 1.2 is the design and flow of commit 2917b48. **Both revisions are signed off.**
 
-Run r27 is one `RECORD=1 make signoff` on a clean checkout of commit 6a5c4f9, whose design,
+Run r30 is one `RECORD=1 make signoff` on a clean checkout of commit f72fa74, whose design,
 flow and sign-off configuration are those of 2917b48 (the commits between them change
-records and documents only). It built both revisions and their views under make and signed
-them off, and every own check passed (runs/signoff_r27.rst):
+records, documents and `flow/fill.py`, which no stage reads). Its build folder was run
+r29's, which `RECORD=1 make signoff` had filled from an empty folder at commit bb1b67b.
+Every stage's inputs were unchanged, so make rebuilt no database, checked both revisions'
+views again and signed both revisions off in one invocation, and every own check passed
+(runs/signoff_r30.rst):
 
 - revision A: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
 - revision B: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
 - the project's own checks in `scripts/signoff.sh`: 14 passed, 0 failed
-- revision A with the release bars, run r27 at commit 6a5c4f9 on the database that it had
-  just signed off: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-- revision B with the release bars, run r26 at commit 2917b48, on the database that runs r27
-  and r28 rebuilt byte for byte: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
+- revision A with the release bars, run r29 at commit bb1b67b on the same database:
+  `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+- revision B with the release bars, run r26 at commit 2917b48, on the database that runs
+  r27 to r30 hold byte for byte: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
 
-Run r27's build folder started with runs r24 and r26's databases. make ran revision A's
-design-rule ECO and every later stage again, and all of revision B's stages, and each
-database came out byte for byte that of runs r24 and r26. Runs r28 and r29 built both
-revisions from an empty build folder at the same thread count, and their databases, from
-the synthesized netlist to each revision's final DEF and Verilog, are byte for byte those of
-runs r24 and r26.
+So runs r29 and r30 took both revisions from an empty build folder to their sign-off under
+make. Run r29 built every stage of both revisions from synthesis, and its databases, from
+the synthesized netlist to each revision's final DEF and Verilog, are byte for byte those
+of runs r24 and r26. It signed off revision A and was stopped during revision B's sign-off
+(runs/signoff_r29.rst). Run r30 finished both.
 
-Run r29 is `RECORD=1 make signoff` on a clean checkout of commit bb1b67b, with the same
-design, flow and sign-off configuration, from an empty build folder (runs/signoff_r29.rst).
-It signed off revision A (`SIGNOFF PASS rfi_engine: 29 passed`, and `SIGNOFF PASS
-rfi_engine: 30 passed` with the release bars), and 13 of its own checks passed with none
-failed. Its revision B sign-off was stopped unfinished with 25 checks passed
-and none failed, while rtl, gatesim and mutants were still running. So no single
-`make signoff` from an empty build folder has yet finished both revisions.
+Run r27, one `RECORD=1 make signoff` on a clean checkout of commit 6a5c4f9 whose build
+folder started with runs r24 and r26's databases, had signed off both revisions before
+(runs/signoff_r27.rst).
 
 Release 1.1 (commit fc43f06, run r21, runs/signoff_r21.rst) signed off revision A only, and
 release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) neither revision. The figures
-below come from run r27 unless a row names another run.
+below come from run r30 unless a row names another run.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Run r27's figures are those of runs r24
-(revision A) and r26 (revision B), whose databases it rebuilt byte for byte; "flow" marks
+Each figure names the run and commit that gave it. Run r30's figures are those of runs r24
+(revision A) and r26 (revision B), whose databases runs r27 to r30 hold byte for byte; "flow" marks
 the flow's own extraction.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS +0.397 ns; revision B +0.577 ns | r27, 6a5c4f9 |
-| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r27, 6a5c4f9 |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B +0.011 ns | r27, 6a5c4f9 |
-| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r27 |
-| power at the workload | none | 145.39 mW at the typical corner; revision B 146.61 mW | r27, 6a5c4f9 |
-| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r27, 6a5c4f9 |
-| utilization | 52% (51.5% to 52.5% routed) | 52.31% routed; 49.53% placed, within 49.0% to 52.5%; revision B 52.72% | r27, 6a5c4f9 |
-| macros | 15, apart | 15, at least 12 um apart | r27, 6a5c4f9 |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.635 ns, 0.310 ns | r27, 6a5c4f9, scripts/check_clocks.tcl |
-| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.688 ns, 0.021 ns | r27, 6a5c4f9, scripts/check_clocks.tcl |
-| memory clock lead | 0.3 ns, within 0.15 ns | 0.274 to 0.393 ns ahead of the register mean | r27, 6a5c4f9, scripts/check_clocks.tcl |
-| clock-pin slew at typical | 150 ps | 67.4 ps by sign-off, 69.7 ps by the own check; revision B 68.4 ps by sign-off | r27, 6a5c4f9 |
-| port register skew | 0.5 ns | 0.065 ns; revision B 0.104 ns | r27, 6a5c4f9 |
-| hold buffers | under 10% of cell area | 766 cells, 0.79% of cell area | r27, 6a5c4f9 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in both revisions, memory inputs within their own 0.5952 ns | r27, 6a5c4f9 |
-| capacitance | Liberty's limits | no pin over in either revision | r27, 6a5c4f9 |
-| port buffers | one at each switching port | every port buffered in both revisions | r27, 6a5c4f9 |
-| static IR drop | 3% per rail | 0.113% (1.35 mV); revision B 0.141% (1.69 mV) | r27, 6a5c4f9 |
-| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r27, 6a5c4f9 |
-| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r27, 6a5c4f9 |
-| revision B change budget | 3% cells added, 2% moved | 1.12% of cell area added (943 cells), 0.49% of cells moved, 1,136 resized | r27, 6a5c4f9, scripts/check_revb.py |
-| gate simulation | every run from 3 random starts and all ones | 14 of 14 items in both revisions | r27, 6a5c4f9 |
-| equivalence of layout and synthesis | equal | passes in both revisions | r27, 6a5c4f9 |
-| RTL against netlist | equal | passes in both revisions | r27, 6a5c4f9 |
-| bench mutants caught | every survivor explained | 28 of 30, control 18 of 20, in both revisions | r27, 6a5c4f9; runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r27, 6a5c4f9 |
+| core clock `clk`, slow corner | 7.352 ns | WNS +0.397 ns; revision B +0.577 ns | r30, f72fa74 |
+| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r30, f72fa74 |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B +0.011 ns | r30, f72fa74 |
+| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r30 |
+| power at the workload | none | 145.39 mW at the typical corner; revision B 146.61 mW | r30, f72fa74 |
+| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r30, f72fa74 |
+| utilization | 52% (51.5% to 52.5% routed) | 52.31% routed; 49.53% placed, within 49.0% to 52.5%; revision B 52.72% | r30, f72fa74 |
+| macros | 15, apart | 15, at least 12 um apart | r30, f72fa74 |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.635 ns, 0.310 ns | r30, f72fa74, scripts/check_clocks.tcl |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.688 ns, 0.021 ns | r30, f72fa74, scripts/check_clocks.tcl |
+| memory clock lead | 0.3 ns, within 0.15 ns | 0.274 to 0.393 ns ahead of the register mean | r30, f72fa74, scripts/check_clocks.tcl |
+| clock-pin slew at typical | 150 ps | 67.4 ps by sign-off, 69.7 ps by the own check; revision B 68.4 ps by sign-off | r30, f72fa74 |
+| port register skew | 0.5 ns | 0.065 ns; revision B 0.104 ns | r30, f72fa74 |
+| hold buffers | under 10% of cell area | 766 cells, 0.79% of cell area | r30, f72fa74 |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in both revisions, memory inputs within their own 0.5952 ns | r30, f72fa74 |
+| capacitance | Liberty's limits | no pin over in either revision | r30, f72fa74 |
+| port buffers | one at each switching port | every port buffered in both revisions | r30, f72fa74 |
+| static IR drop | 3% per rail | 0.113% (1.35 mV); revision B 0.141% (1.69 mV) | r30, f72fa74 |
+| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r30, f72fa74 |
+| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r30, f72fa74 |
+| revision B change budget | 3% cells added, 2% moved | 1.12% of cell area added (943 cells), 0.49% of cells moved, 1,136 resized | r30, f72fa74, scripts/check_revb.py |
+| gate simulation | every run from 3 random starts and all ones | 14 of 14 items in both revisions | r30, f72fa74 |
+| equivalence of layout and synthesis | equal | passes in both revisions | r30, f72fa74 |
+| RTL against netlist | equal | passes in both revisions | r30, f72fa74 |
+| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20, in both revisions | r30, f72fa74; runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r30, f72fa74 |
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -160,10 +158,15 @@ without the scan outputs.
   extraction crashed in OpenROAD's resizer (probe e1, runs/r19_routed_eco.rst).
 - The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
   since b3 (doc/design_review.rst, row 20). They pass in runs r18 to r21.
-- No single `make signoff` from an empty build folder has finished both revisions. Run r29
-  signed off revision A from an empty build folder, and its revision B sign-off was stopped
-  unfinished with 25 checks passed and none failed. Revision B's database is byte for byte
-  the one that run r27 signed off (runs/signoff_r29.rst).
+- No single invocation of `make signoff` has gone from an empty build folder to both
+  revisions' verdicts. Run r29 built both revisions from an empty folder and signed off
+  revision A, and run r30, on r29's build folder at a later commit whose stage inputs were
+  unchanged, signed off both (runs/signoff_r30.rst). By run r29's stage times and run r30's sign-off
+  times, such an invocation takes about five and a half hours at eight threads.
+- The control-logic mutant that holds `queue_pop` at 1 in `jacobi_ctrl.sv` survives in runs
+  r24, r29 and r30 and was set aside in runs r26 and r27, so the control figure is 17 or 18
+  of 20 from run to run with the same RTL and bench; its analysis sits at the edge of
+  sign-off's proof (runs/mutants.rst). The bar is 70%.
 - DRC ran without the kit's extra rules (as at a release) and without density, and the block
   carries no fill. Probe f1 added the kit's metal fill to revision A's GDS (`flow/fill.py`,
   outside the build). LVS and the main rules passed with it, and six density rules still
