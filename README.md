@@ -132,9 +132,8 @@ utilization and the outline, hold-buffer area, and revision B's change budget.
 `scripts/check_clocks.tcl` also reports clock-pin slew at the typical corner, which sign-off's
 `clocks` check judges as well.
 
-Sign-off's `rtl` check passes in both revisions of run r21 and of every sign-off run since (run
-r30 the latest), after the RTL wrote every needless
-register copy once and synthesis kept the copies that split a fanout under their own names
+Sign-off's `rtl` check passes in both revisions of runs r21, r27 and r30, after the RTL
+wrote every needless register copy once and synthesis kept the copies that split a fanout under their own names
 (runs/s9_register_copies.rst). The lockstep
 check, `make check-lockstep` (scripts/check_lockstep.sh), stays in CI as well. It runs every
 bench run on the RTL and the synthesized netlist side by side from the same zero state and
