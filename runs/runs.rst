@@ -471,8 +471,8 @@ measured because the run stopped before that stage.
      - 0
      - A +0.035, B +0.011 sign-off (60 ps)
      - 0
-     - 0 router violations; revision A and revision B ``SIGNOFF PASS``, own checks 14 passed,
-       0 failed
+     - 0 router violations; revision A and revision B ``SIGNOFF PASS``, and with the release
+       bars; own checks 14 passed, 0 failed
      - run r29's databases
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),

@@ -82,3 +82,23 @@ r26's for revision B, but for the time of the bench's RTL runs and one figure of
 B: the control-logic mutants caught, 17 of 20 (85%) in run r30 against 18 of 20 in run r26.
 The mutant that holds ``queue_pop`` at 1 survived here in both revisions, as in runs r24 and
 r29, and run r26 had set it aside (runs/mutants.rst). The bar is 70%.
+
+Release bars
+------------
+
+Once ``make signoff`` had ended, ``signoff run signoff/rfi_engine.toml --release`` and
+``signoff run signoff/rfi_engine_revb.toml --release`` ran side by side in the same checkout
+on the same databases, six checks at a time, each with its own output folder. Both ended at
+08:24 UTC:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2414 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 3551 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Their control-logic mutant figure is 17 of 20 in both revisions, as in the recorded runs.

@@ -29,10 +29,9 @@ views again and signed both revisions off in one invocation, and every own check
 - revision A: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
 - revision B: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
 - the project's own checks in `scripts/signoff.sh`: 14 passed, 0 failed
-- revision A with the release bars, run r29 at commit bb1b67b on the same database:
-  `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-- revision B with the release bars, run r26 at commit 2917b48, on the database that runs
-  r27 to r30 hold byte for byte: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
+- revision A with the release bars, run r30 at commit f72fa74 on the database that it had
+  just signed off: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+- revision B with the release bars, the same: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
 
 So runs r29 and r30 took both revisions from an empty build folder to their sign-off under
 make. Run r29 built every stage of both revisions from synthesis, and its databases, from
