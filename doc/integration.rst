@@ -20,7 +20,10 @@ Revision B's measured figures come from run r26 at commit 2917b48. Its stages fr
 design-rule ECO on were run by hand with the Makefile's command lines, on run r23's revision
 B ECO database, which make builds unchanged at that commit. ``make handoff-b`` then wrote
 revision B's views and read them back. Both revisions are signed off, revision A in runs
-r21 and r24 and revision B in run r26. The outline, the pin places and the supply straps are set by the
+r21 and r24 and revision B in run r26. Run r29 rebuilt both revisions under make from an
+empty build folder, each database byte for byte that of runs r24 and r26, and run r30 signed
+both off on those databases at commit f72fa74, with the release bars as well
+(runs/signoff_r30.rst). The outline, the pin places and the supply straps are set by the
 floorplan and power grid scripts, and revision B keeps those of revision A.
 
 Hand-off views
