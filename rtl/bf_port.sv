@@ -20,10 +20,22 @@ module bf_port (
   input  logic [31:0] bf_ram_dout1
 );
 
-  // Clear the publish state on either reset
-  logic publish_rst_n;
+  // Retime the core reset
+  // The core reset asserts at any time, so it reaches the read path only through this
+  // synchronizer and clears the publish state at a bf_clk edge. Nothing that stays out of reset
+  // then sees it change between edges, and the reset synchronizer in front holds an assertion
+  // until bf_clk runs. No reset clears the stages, so that a beamformer reset alone does not
+  // delay the first read after its release.
+  logic core_clear_n;
 
-  assign publish_rst_n = bf_rst_n & core_rst_bf_n;
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_core_rst (
+    .clk   (bf_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_bf_n),
+    .q     (core_clear_n)
+  );
 
   // Register the port
   logic       read_en;
@@ -40,8 +52,9 @@ module bf_port (
   end
 
   // Synchronize the publish state
-  // Only the core reset clears these stages. A beamformer reset alone leaves the core's bits
-  // as they were, so the first word 0 read after it already finds the published buffer.
+  // No reset clears these stages. They follow the core's bits, which the core reset clears, and
+  // a beamformer reset alone leaves them as they were, so the first word 0 read after it already
+  // finds the published buffer.
   logic [3:0] pending_valid;
   logic [3:0] pending_sel;
 
@@ -49,7 +62,7 @@ module bf_port (
     .WIDTH (8)
   ) u_sync_pub (
     .clk   (bf_clk),
-    .rst_n (core_rst_bf_n),
+    .rst_n (1'b1),
     .d     ({pub_valid, pub_sel}),
     .q     ({pending_valid, pending_sel})
   );
@@ -68,8 +81,11 @@ module bf_port (
   assign use_sel    = read_word0 ? pending_sel[read_chan] : applied_sel[read_chan];
 
   // Apply at word 0
-  always_ff @(posedge bf_clk or negedge publish_rst_n) begin
-    if (!publish_rst_n) begin
+  always_ff @(posedge bf_clk or negedge bf_rst_n) begin
+    if (!bf_rst_n) begin
+      applied_valid <= 4'd0;
+      applied_sel   <= 4'd0;
+    end else if (!core_clear_n) begin
       applied_valid <= 4'd0;
       applied_sel   <= 4'd0;
     end else if (read_en && read_word0) begin
@@ -109,8 +125,11 @@ module bf_port (
     end
   end
 
-  always_ff @(posedge bf_clk or negedge publish_rst_n) begin
-    if (!publish_rst_n) begin
+  always_ff @(posedge bf_clk or negedge bf_rst_n) begin
+    if (!bf_rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else if (!core_clear_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin

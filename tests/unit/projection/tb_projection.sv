@@ -834,7 +834,10 @@ module tb_projection;
       bf_cycles(30);
       @(posedge clk);
       rst_n <= 1'b0;
-      bf_cycles(2);
+
+      // Skip the data of reads sampled up to the first bf_clk edge after the fall, which may
+      // still return the old word
+      bf_cycles(4);
       bad = 0;
       repeat (12) begin
         @(posedge bf_clk);
