@@ -275,6 +275,7 @@ model-test:
 
 unit:
 	bash tests/unit/stream/run.sh
+	bash tests/unit/bfport/run.sh
 	python3 tests/unit/projection/run_unit.py
 	python3 tests/unit/jacobi/run.py --build build/unit_jacobi
 

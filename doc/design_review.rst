@@ -28,7 +28,8 @@ of runs r22 to r26, and row 30 from trace t1 of revision B's clock arrivals.
      - One bit changes per event. The first update writes the selected buffer and raises
        valid alone, later updates flip the select alone, ``u_bfport`` acknowledges each
        flip, and an update that finds its previous flip unacknowledged is dropped and
-       reported. A core reset clears the beamformer side through ``u_rst_core_bf``.
+       reported. A core reset clears the beamformer side through ``u_rst_core_bf``, at a
+       ``bf_clk`` edge (row 31).
      - ``workload`` (first update after reset), ``reset`` (core reset alone in mid-read),
        ``bf_stop`` (``bf_clk`` stopped across two updates). Crossings check at sign-off.
    * - 2
@@ -293,3 +294,18 @@ of runs r22 to r26, and row 30 from trace t1 of revision B's clock arrivals.
        non-default rule on the distribution's nets would bound the coupling, at the cost of
        routing revision A again; it was not tried.
      - Trace t1 (runs/signoff_r27.rst).
+   * - 31
+     - The beamformer reads word 1 of channel 0 at every edge and ``rst_n`` falls 50 ps before
+       ``bf_clk`` edge k+3. ``core_rst_bf_n`` cleared the read valid bits, the applied state
+       and the publish synchronizers at once, so ``bf_rd_data``, ``stage1_sel`` and port B
+       of ``u_ram_out0`` and ``u_ram_out1``, which the core reset does not reset, saw their
+       inputs change inside the setup window of that edge.
+     - serious
+     - ``u_bfport`` passes ``core_rst_bf_n`` through a second two-stage synchronizer and
+       clears the applied state and the read valid bits at a ``bf_clk`` edge, and no reset
+       clears the publish synchronizers. The interface document gives the reads that result
+       (Core reset at the read port). The only other path of a reset into the other domain,
+       ``ack_sel`` under a beamformer reset, ends at the first stage of ``u_sync_ack``.
+     - The read port unit bench (``tests/unit/bfport``): ``rst_n`` at random offsets from
+       ``bf_clk`` during reads, the 50 ps case and ``bf_clk`` stopped, with a monitor that
+       fails on any change between edges. It fails on the previous read port.

@@ -273,10 +273,13 @@ applied buffer (``bf_ram_sel``), so it never meets a core write.
 
 The beamformer reset clears the port registers, the pipeline, ``bf_rd_data`` and the
 applied state. It leaves the publish synchronizers alone, because they follow the core's
-bits, which it does not change. The core reset seen in the beamformer domain (``core_rst_bf_n``)
-clears the pending and applied state and the valid bits of reads in flight, so every
-channel reads 0 from the moment ``rst_n`` asserts until its next update is published and
-applied. After a beamformer reset alone, the first word 0 read of each channel applies the
+bits, which it does not change, and no reset clears them. The core reset seen in the
+beamformer domain (``core_rst_bf_n``) passes through a second two-stage synchronizer
+(``u_sync_core_rst``) and clears the applied state and the valid bits of reads in flight at
+a ``bf_clk`` edge, so that nothing which stays out of reset, ``bf_rd_data`` and port B of
+the output buffers included, sees it between edges. The publish synchronizers follow the
+core's cleared bits meanwhile. The interface document gives the reads that result, under
+Core reset at the read port. After a beamformer reset alone, the first word 0 read of each channel applies the
 pending state. ``ack_sel`` falls
 to 0 meanwhile, so the next update of a channel whose select is 1 is dropped unless a word
 0 read comes first.

@@ -59,7 +59,8 @@ them.
      - beamformer reset on ``bf_clk`` from ``bf_rst_n``
    * - ``u_rst_core_bf``
      - ``reset_sync``
-     - core reset as seen on ``bf_clk``, which clears the publish state of that domain
+     - core reset as seen on ``bf_clk``, which ``u_bfport`` synchronizes again before it
+       clears the publish state of that domain
    * - ``u_ingress``
      - ``ingress``
      - stream parser, vector buffers, configuration registers, ingress counters
@@ -135,8 +136,9 @@ event, and each goes through ``sync_2ff`` in the receiving domain.
 The output buffers are written on ``clk`` and read on ``bf_clk``, and the publish protocol
 keeps the two ports on different buffers of a channel.
 
-A core reset clears the publish state in both domains, through ``u_rst_core_bf`` on the
-beamformer side, so every channel reads as zero until its next update. A beamformer reset
+A core reset clears the publish state in both domains, through ``u_rst_core_bf`` and a
+second synchronizer on the beamformer side, which clears that side at a ``bf_clk`` edge, so
+every channel reads as zero until its next update. A beamformer reset
 clears the read pipeline and the applied buffers only. The synchronizers of the core's
 bits are cleared by the core reset alone, so the published buffers are applied again at
 the first word 0 read after the release. The reset lengths, the first accepted cycles and

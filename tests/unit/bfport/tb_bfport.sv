@@ -1,0 +1,667 @@
+// Beamformer read port testbench
+
+`timescale 1ps/1ps
+
+module tb_bfport;
+
+  localparam int CLK_PERIOD = 7352;
+  localparam int BF_PERIOD  = 8000;
+  localparam int GROUP      = 20;
+  localparam int SATURATED  = 1000;
+
+  typedef enum int {
+    MODE_IDLE,
+    MODE_SETUP,
+    MODE_PATTERN,
+    MODE_PASS
+  } read_mode_t;
+
+  typedef enum int {
+    PATTERN_WORD1,
+    PATTERN_WORD0,
+    PATTERN_SEQUENTIAL,
+    PATTERN_RANDOM_WORD,
+    PATTERN_RANDOM_ANY,
+    PATTERN_COUNT
+  } pattern_t;
+
+  // Set up the run
+  int unsigned seed;
+  int          trials;
+  int          trial;
+  int          failures;
+
+  // Clock both domains
+  // bf_grid keeps toggling while bf_clk is stopped, so the stop and the reset can be placed
+  // against the bf_clk edge times.
+  logic clk      = 1'b0;
+  logic bf_grid  = 1'b0;
+  logic bf_clk   = 1'b0;
+  logic bf_run   = 1'b1;
+  int   clk_phase;
+  int   bf_phase;
+
+  // Synchronize the resets
+  logic rst_n    = 1'b0;
+  logic bf_rst_n = 1'b0;
+  logic core_rst_n;
+  logic bf_domain_rst_n;
+  logic core_rst_bf_n;
+
+  reset_sync u_rst_core (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_n)
+  );
+
+  reset_sync u_rst_bf (
+    .clk       (bf_clk),
+    .rst_in_n  (bf_rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (bf_domain_rst_n)
+  );
+
+  reset_sync u_rst_core_bf (
+    .clk       (bf_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_bf_n)
+  );
+
+  // Place the read port
+  logic        bf_rd_en   = 1'b0;
+  logic [7:0]  bf_rd_addr = 8'd0;
+  logic [31:0] bf_rd_data;
+  logic [3:0]  pub_valid;
+  logic [3:0]  pub_sel;
+  logic [3:0]  ack_sel;
+  logic        bf_ram_men;
+  logic        bf_ram_sel;
+  logic [7:0]  bf_ram_addr;
+  logic [31:0] bf_ram_dout0;
+  logic [31:0] bf_ram_dout1;
+
+  bf_port u_bfport (
+    .bf_clk        (bf_clk),
+    .bf_rst_n      (bf_domain_rst_n),
+    .core_rst_bf_n (core_rst_bf_n),
+    .bf_rd_en      (bf_rd_en),
+    .bf_rd_addr    (bf_rd_addr),
+    .bf_rd_data    (bf_rd_data),
+    .pub_valid     (pub_valid),
+    .pub_sel       (pub_sel),
+    .ack_sel       (ack_sel),
+    .bf_ram_men    (bf_ram_men),
+    .bf_ram_sel    (bf_ram_sel),
+    .bf_ram_addr   (bf_ram_addr),
+    .bf_ram_dout0  (bf_ram_dout0),
+    .bf_ram_dout1  (bf_ram_dout1)
+  );
+
+  // Place the output buffers
+  logic        write_en     = 1'b0;
+  logic        write_buffer = 1'b0;
+  logic [7:0]  write_addr   = 8'd0;
+  logic [31:0] write_data   = 32'd0;
+  logic [31:0] out0_port_a_unused;
+  logic [31:0] out1_port_a_unused;
+
+  sram_2p_256x32 u_ram_out0 (
+    .a_clk  (clk),
+    .a_men  (write_en & !write_buffer),
+    .a_wen  (write_en & !write_buffer),
+    .a_ren  (1'b0),
+    .a_addr (write_addr),
+    .a_din  (write_data),
+    .a_dout (out0_port_a_unused),
+    .b_clk  (bf_clk),
+    .b_men  (bf_ram_men & !bf_ram_sel),
+    .b_wen  (1'b0),
+    .b_ren  (1'b1),
+    .b_addr (bf_ram_addr),
+    .b_din  (32'd0),
+    .b_dout (bf_ram_dout0)
+  );
+
+  sram_2p_256x32 u_ram_out1 (
+    .a_clk  (clk),
+    .a_men  (write_en & write_buffer),
+    .a_wen  (write_en & write_buffer),
+    .a_ren  (1'b0),
+    .a_addr (write_addr),
+    .a_din  (write_data),
+    .a_dout (out1_port_a_unused),
+    .b_clk  (bf_clk),
+    .b_men  (bf_ram_men & bf_ram_sel),
+    .b_wen  (1'b0),
+    .b_ren  (1'b1),
+    .b_addr (bf_ram_addr),
+    .b_din  (32'd0),
+    .b_dout (bf_ram_dout1)
+  );
+
+  // Publish from the core
+  logic       publish_first  = 1'b0;
+  logic       publish_flip   = 1'b0;
+  logic [1:0] publish_chan   = 2'd0;
+  logic       publish_target = 1'b0;
+  logic [3:0] ack_sync;
+
+  sync_2ff #(
+    .WIDTH (4)
+  ) u_sync_ack (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (ack_sel),
+    .q     (ack_sync)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pub_valid <= 4'd0;
+      pub_sel   <= 4'd0;
+    end else if (publish_first) begin
+      pub_valid[publish_chan] <= 1'b1;
+    end else if (publish_flip) begin
+      pub_sel[publish_chan] <= publish_target;
+    end
+  end
+
+  // Report a failure
+  task automatic fail(input string signal, input string text);
+    failures++;
+    $display("FAIL %0d ps: %s %s (trial %0d)", $time, signal, text, trial);
+  endtask
+
+  // Watch for changes between bf_clk edges
+  // A change caused by an edge arrives later in the same time step, after the edge time has been
+  // recorded. ack_sel is not watched because it reaches the core only through u_sync_ack.
+  longint     last_bf_edge = -1;
+  bit         monitor_armed;
+  int         changes [string];
+  int         armed_changes;
+
+  always @(posedge bf_clk) last_bf_edge = $time;
+
+  task automatic note_change(input string name);
+    if (!changes.exists(name)) changes[name] = 0;
+    changes[name]++;
+    if (!monitor_armed) return;
+    armed_changes++;
+    if ($time != last_bf_edge) begin
+      fail(name, $sformatf("changed %0d ps after the bf_clk edge at %0d ps", $time - last_bf_edge, last_bf_edge));
+    end
+  endtask
+
+  // Register every watched signal and whether it is tied off
+  bit tied_off [string];
+
+  `define WATCH(signal, tied) \
+    initial tied_off[`"signal`"] = tied; \
+    always @(signal) note_change(`"signal`");
+
+  `WATCH(u_ram_out0.u_macro.B_MEN, 0)
+  `WATCH(u_ram_out0.u_macro.B_REN, 1)
+  `WATCH(u_ram_out0.u_macro.B_WEN, 1)
+  `WATCH(u_ram_out0.u_macro.B_ADDR, 0)
+  `WATCH(u_ram_out0.u_macro.B_DIN, 1)
+  `WATCH(u_ram_out1.u_macro.B_MEN, 0)
+  `WATCH(u_ram_out1.u_macro.B_REN, 1)
+  `WATCH(u_ram_out1.u_macro.B_WEN, 1)
+  `WATCH(u_ram_out1.u_macro.B_ADDR, 0)
+  `WATCH(u_ram_out1.u_macro.B_DIN, 1)
+  `WATCH(u_bfport.bf_ram_men, 0)
+  `WATCH(u_bfport.bf_ram_sel, 0)
+  `WATCH(u_bfport.bf_ram_addr, 0)
+  `WATCH(u_bfport.bf_rd_data, 0)
+  `WATCH(u_bfport.read_en, 0)
+  `WATCH(u_bfport.read_addr, 0)
+  `WATCH(u_bfport.pending_valid, 0)
+  `WATCH(u_bfport.pending_sel, 0)
+  `WATCH(u_bfport.applied_valid, 0)
+  `WATCH(u_bfport.applied_sel, 0)
+  `WATCH(u_bfport.use_valid, 0)
+  `WATCH(u_bfport.use_sel, 0)
+  `WATCH(u_bfport.stage1_en, 0)
+  `WATCH(u_bfport.stage2_en, 0)
+  `WATCH(u_bfport.stage1_sel, 0)
+  `WATCH(u_bfport.stage2_sel, 0)
+  `WATCH(u_bfport.stage1_valid, 0)
+  `WATCH(u_bfport.stage2_valid, 0)
+  `WATCH(u_bfport.dout0_q, 0)
+  `WATCH(u_bfport.dout1_q, 0)
+
+  // Track the expected state of the read port
+  logic [31:0] shadow [2][256];
+  logic [1:0]  applied_model [4];
+  logic [1:0]  pending_old [4];
+  logic [1:0]  pending_new [4];
+  int          publish_edges [4];
+  bit          fall_seen;
+  int          fall_edges;
+  int          update_tag;
+
+  task automatic clear_model();
+    for (int chan = 0; chan < 4; chan++) begin
+      applied_model[chan] = 2'b00;
+      pending_old[chan]   = 2'b00;
+      pending_new[chan]   = 2'b00;
+      publish_edges[chan] = SATURATED;
+    end
+    fall_seen  = 1'b0;
+    fall_edges = 0;
+  endtask
+
+  // Write and publish updates on clk
+  bit         update_request;
+  logic [1:0] update_chan;
+
+  always begin
+    logic [1:0] chan;
+    logic       first;
+    logic       buffer;
+
+    wait (update_request);
+    chan = update_chan;
+    @(posedge clk);
+    first  = !pub_valid[chan];
+    buffer = first ? pub_sel[chan] : !pub_sel[chan];
+    if (!first && ack_sync[chan] != pub_sel[chan]) begin
+      fail("ack_sel", $sformatf("did not acknowledge select %0d of channel %0d, update dropped", pub_sel[chan], chan));
+    end else begin
+      write_update(chan, first, buffer);
+    end
+    update_request = 1'b0;
+  end
+
+  // Write the channel's words into the free buffer
+  task automatic write_update(input logic [1:0] chan, input logic first, input logic buffer);
+    update_tag = update_tag % 255 + 1;
+    for (int word = 0; word < 64; word++) begin
+      write_en     <= 1'b1;
+      write_buffer <= buffer;
+      write_addr   <= {chan, 6'(word)};
+      write_data   <= {8'(update_tag), 24'($urandom)};
+      @(posedge clk);
+      shadow[buffer][{chan, 6'(word)}] = write_data;
+    end
+    write_en <= 1'b0;
+
+    // Publish one bit of the channel
+    publish_first  <= first;
+    publish_flip   <= !first;
+    publish_chan   <= chan;
+    publish_target <= buffer;
+    @(posedge clk);
+    publish_first <= 1'b0;
+    publish_flip  <= 1'b0;
+    pending_old[chan]   = pending_new[chan];
+    pending_new[chan]   = {1'b1, buffer};
+    publish_edges[chan] = 0;
+  endtask
+
+  // Drive the reads and check the data
+  read_mode_t  read_mode = MODE_IDLE;
+  pattern_t    pattern   = PATTERN_WORD1;
+  logic [1:0]  trial_chan;
+  bit          pass_request;
+  bit          pass_active;
+  bit          pass_recovery;
+  bit          pass_gaps;
+  int          pass_word;
+  int          sequential_word;
+  logic        drive_recovery = 1'b0;
+
+  longint      bf_edges;
+  bit          tracking;
+  longint      track_from;
+  logic [31:0] previous_data;
+  int          recovered;
+
+  bit          record_read     [8];
+  logic [7:0]  record_addr     [8];
+  longint      record_time     [8];
+  bit          record_zero_ok  [8];
+  bit          record_word_ok  [8];
+  logic [31:0] record_word     [8];
+  bit          record_recovery [8];
+
+  int          reads_checked;
+  int          reads_word;
+  int          reads_zero;
+  int          reads_either;
+  int          either_word;
+
+  // Pick the trial's next address
+  function automatic logic [7:0] pattern_addr();
+    logic [5:0] word;
+
+    case (pattern)
+      PATTERN_WORD1:       word = 6'd1;
+      PATTERN_WORD0:       word = 6'd0;
+      PATTERN_SEQUENTIAL:  word = 6'(sequential_word);
+      PATTERN_RANDOM_WORD: word = 6'($urandom);
+      default:             return 8'($urandom);
+    endcase
+    return {trial_chan, word};
+  endfunction
+
+  always @(posedge bf_clk) begin
+    int          slot;
+    logic [1:0]  chan;
+    logic [31:0] word;
+    logic [7:0]  next_addr;
+    logic        next_en;
+    logic        next_recovery;
+    bit          ok;
+
+    bf_edges++;
+
+    // Check the data that the last edge delivered
+    slot = int'((bf_edges - 4) % 8);
+    if (tracking && bf_edges - 4 >= track_from) begin
+      if (record_read[slot]) begin
+        reads_checked++;
+        ok = (record_zero_ok[slot] && bf_rd_data == 32'd0)
+          || (record_word_ok[slot] && bf_rd_data == record_word[slot]);
+        if (!ok) begin
+          fail("bf_rd_data", $sformatf("= 0x%08h for the read of 0x%02h sampled at %0d ps, expected %s",
+                                       bf_rd_data, record_addr[slot], record_time[slot],
+                                       record_zero_ok[slot] && record_word_ok[slot]
+                                         ? $sformatf("0 or 0x%08h", record_word[slot])
+                                         : $sformatf("0x%08h", record_zero_ok[slot] ? 32'd0 : record_word[slot])));
+        end
+        if (record_zero_ok[slot] && record_word_ok[slot] && bf_rd_data != 32'd0) either_word++;
+        if (record_recovery[slot] && ok && bf_rd_data != 32'd0) recovered++;
+      end else if (bf_rd_data != previous_data) begin
+        fail("bf_rd_data", $sformatf("changed from 0x%08h to 0x%08h with no read's data due",
+                                     previous_data, bf_rd_data));
+      end
+    end
+    previous_data = bf_rd_data;
+
+    // Count the edges since each publish and since the core reset fell
+    for (int index = 0; index < 4; index++) begin
+      if (publish_edges[index] < SATURATED) publish_edges[index]++;
+    end
+    if (fall_seen) begin
+      fall_edges++;
+      if (fall_edges == 2) begin
+        for (int index = 0; index < 4; index++) begin
+          applied_model[index] = 2'b00;
+          pending_old[index]   = 2'b00;
+          pending_new[index]   = 2'b00;
+          publish_edges[index] = SATURATED;
+        end
+      end
+    end
+
+    // Record the read sampled at this edge
+    slot = int'(bf_edges % 8);
+    record_read[slot] = tracking && bf_rd_en;
+    if (record_read[slot]) begin
+      chan = bf_rd_addr[7:6];
+      if (bf_rd_addr[5:0] == 6'd0) begin
+        if (publish_edges[chan] == 2) begin
+          fail("bf_rd_addr", "word 0 read sampled two edges after a publish, where its outcome is open");
+        end
+        applied_model[chan] = publish_edges[chan] >= 3 ? pending_new[chan] : pending_old[chan];
+      end
+      word = applied_model[chan][1] ? shadow[applied_model[chan][0]][bf_rd_addr] : 32'd0;
+      record_addr[slot]     = bf_rd_addr;
+      record_time[slot]     = $time;
+      record_word[slot]     = word;
+      record_recovery[slot] = drive_recovery;
+      if (fall_seen && fall_edges == 1) begin
+        record_zero_ok[slot] = 1'b1;
+        record_word_ok[slot] = 1'b1;
+        reads_either++;
+      end else begin
+        record_zero_ok[slot] = word == 32'd0;
+        record_word_ok[slot] = word != 32'd0;
+        if (word == 32'd0) reads_zero++;
+        else reads_word++;
+      end
+    end
+
+    // Choose the next read
+    next_en       = 1'b0;
+    next_addr     = bf_rd_addr;
+    next_recovery = 1'b0;
+    if (pass_request) begin
+      pass_request = 1'b0;
+      pass_active  = 1'b1;
+      pass_word    = 0;
+      read_mode    = MODE_PASS;
+    end
+    case (read_mode)
+      MODE_SETUP: begin
+        next_en   = 1'($urandom);
+        next_addr = 8'($urandom);
+      end
+      MODE_PATTERN: begin
+        next_en   = 1'b1;
+        next_addr = pattern_addr();
+        sequential_word = (sequential_word + 1) % 64;
+      end
+      MODE_PASS: begin
+        if (!pass_gaps || $urandom % 4 != 0) begin
+          next_en       = 1'b1;
+          next_addr     = {trial_chan, 6'(pass_word)};
+          next_recovery = pass_recovery;
+          pass_word++;
+          if (pass_word == 64) begin
+            read_mode   = MODE_PATTERN;
+            pass_active = 1'b0;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    // Move a word 0 read off the edge two after a publish. The synchronizer may or may not
+    // have passed the publish by then in silicon, and the expected data must be exact.
+    if (next_en && next_addr[5:0] == 6'd0 && publish_edges[next_addr[7:6]] == 1) begin
+      next_addr[5:0] = 6'd1;
+    end
+
+    bf_rd_en       <= next_en;
+    bf_rd_addr     <= next_addr;
+    drive_recovery <= next_recovery;
+  end
+
+  // Wait for a number of bf_clk edges
+  task automatic wait_bf_edges(input int count);
+    repeat (count) @(posedge bf_clk);
+  endtask
+
+  // Read the channel from word 0 to word 63
+  task automatic read_pass(input bit recovery);
+    pass_recovery = recovery;
+    pass_request  = 1'b1;
+    wait (!pass_request && !pass_active);
+    pass_recovery = 1'b0;
+  endtask
+
+  // Ask the core model for an update
+  task automatic core_update(input logic [1:0] chan);
+    update_chan    = chan;
+    update_request = 1'b1;
+    wait (!update_request);
+  endtask
+
+  // Publish an update and apply it
+  task automatic publish_and_apply(input logic [1:0] chan);
+    core_update(chan);
+    wait (publish_edges[chan] >= 2);
+    read_pass(1'b0);
+  endtask
+
+  // Stop or start bf_clk in its low phase
+  task automatic set_bf_run(input logic run);
+    @(negedge bf_grid);
+    #(BF_PERIOD / 4);
+    bf_run = run;
+  endtask
+
+  // Run one trial
+  int stop_trials;
+
+  task automatic run_trial(input bit named);
+    bit      flip;
+    bit      stop;
+    int      offset;
+    int      hold;
+    int      lead;
+    longint  fall_time;
+
+    trial_chan = named ? 2'd0 : 2'($urandom);
+    pattern    = named ? PATTERN_WORD1 : pattern_t'($urandom % PATTERN_COUNT);
+    flip       = named ? 1'b0 : 1'($urandom);
+    pass_gaps  = named ? 1'b0 : 1'($urandom);
+    stop       = !named && trial % 8 == 5;
+    offset     = named ? BF_PERIOD - 50 : 1 + int'($urandom % (BF_PERIOD - 1));
+    hold       = int'($urandom_range(20 * CLK_PERIOD, 8 * CLK_PERIOD));
+    lead       = int'($urandom_range(40, 4));
+    sequential_word = 0;
+
+    // Start from both resets
+    monitor_armed = 1'b0;
+    tracking      = 1'b0;
+    read_mode     = MODE_IDLE;
+    @(negedge clk);
+    rst_n    = 1'b0;
+    bf_rst_n = 1'b0;
+    repeat (12) @(posedge clk);
+    #(CLK_PERIOD / 3);
+    rst_n    = 1'b1;
+    bf_rst_n = 1'b1;
+    clear_model();
+    wait (core_rst_n && bf_domain_rst_n);
+    wait_bf_edges(6);
+    track_from = bf_edges + 2;
+    tracking   = 1'b1;
+    read_mode  = MODE_SETUP;
+
+    // Publish the first update, and a flip in some trials
+    publish_and_apply(trial_chan);
+    if (flip) begin
+      repeat (4) @(posedge clk);
+      publish_and_apply(trial_chan);
+    end
+
+    // Read the pattern, then assert the core reset
+    wait_bf_edges(lead);
+    if (stop) begin
+      set_bf_run(1'b0);
+      #(1 + int'($urandom % (2 * BF_PERIOD)));
+      stop_trials++;
+    end
+    @(posedge bf_grid);
+    #(offset);
+    fall_time     = $time;
+    monitor_armed = 1'b1;
+    fall_seen     = 1'b1;
+    fall_edges    = 0;
+    rst_n         = 1'b0;
+    if (named) begin
+      $display("bfport bench: trial %0d reads word 1 of channel 0 at every edge, rst_n falls at %0d ps, 50 ps before a bf_clk edge",
+               trial, fall_time);
+    end
+
+    // Release it and restart bf_clk after the release
+    #(hold);
+    rst_n = 1'b1;
+    if (stop) begin
+      repeat (int'($urandom_range(10, 1))) @(posedge clk);
+      set_bf_run(1'b1);
+    end
+
+    // Publish the next update and read it back
+    wait (core_rst_n);
+    repeat (int'($urandom_range(60, 30))) @(posedge clk);
+    core_update(trial_chan);
+    wait (publish_edges[trial_chan] >= 2);
+    recovered = 0;
+    read_pass(1'b1);
+    wait_bf_edges(6);
+    if (recovered != 64) begin
+      fail("bf_rd_data", $sformatf("returned %0d of the 64 words of channel %0d after the core reset", recovered,
+                                   trial_chan));
+    end
+    monitor_armed = 1'b0;
+  endtask
+
+  // Run the bench
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("trials=%d", trials)) trials = 240;
+    void'($urandom(seed));
+
+    // Keep the phase difference off a multiple of 8 ps, the step common to both periods, so that
+    // no clk edge lands on a bf_clk edge
+    clk_phase = 1 + int'($urandom % CLK_PERIOD);
+    bf_phase  = 1 + int'($urandom % BF_PERIOD);
+    if ((clk_phase - bf_phase) % 8 == 0) bf_phase++;
+    $display("bfport bench: seed %0d, %0d trials, clk phase %0d ps, bf_clk phase %0d ps", seed, trials, clk_phase,
+             bf_phase);
+
+    // Start the clocks and the time-out
+    fork
+      begin
+        #(clk_phase);
+        forever begin
+          clk = 1'b1;
+          #(CLK_PERIOD / 2);
+          clk = 1'b0;
+          #(CLK_PERIOD / 2);
+        end
+      end
+      begin
+        #(bf_phase);
+        forever begin
+          bf_grid = 1'b1;
+          bf_clk  = bf_run;
+          #(BF_PERIOD / 2);
+          bf_grid = 1'b0;
+          bf_clk  = 1'b0;
+          #(BF_PERIOD / 2);
+        end
+      end
+      begin
+        #(longint'(trials) * 64'd20_000_000);
+        fail("bf_clk", "bench timed out");
+        $display("bfport bench: FAIL %0d", failures);
+        $finish;
+      end
+    join_none
+
+    // Run the trials, the named case first
+    for (trial = 0; trial < trials; trial++) begin
+      run_trial(trial == 0);
+      if ((trial + 1) % GROUP == 0 || trial + 1 == trials) begin
+        $display("bfport bench: trials %0d to %0d done, %0d with bf_clk stopped, %0d failures so far",
+                 (trial / GROUP) * GROUP, trial, stop_trials, failures);
+      end
+    end
+
+    // Require the monitor to have seen every watched signal that is not tied off
+    foreach (tied_off[name]) begin
+      if (!tied_off[name] && !(changes.exists(name) && changes[name] > 0)) fail(name, "never changed");
+    end
+    if (tied_off.num() != 30) fail("monitor", $sformatf("watches %0d signals instead of 30", tied_off.num()));
+    if (armed_changes == 0) fail("monitor", "saw no change after a core reset");
+    $display("bfport bench: %0d changes of the %0d watched signals after the core reset fell", armed_changes,
+             tied_off.num());
+
+    // Summarize
+    $display("bfport bench: %0d reads checked, %0d of a word, %0d of 0, %0d at the first edge after the fall (%0d returned the word)",
+             reads_checked, reads_word, reads_zero, reads_either, either_word);
+    if (failures == 0) $display("bfport bench: PASS");
+    else $display("bfport bench: FAIL %0d", failures);
+    $finish;
+  end
+
+endmodule

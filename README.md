@@ -91,7 +91,8 @@ Run records are in [runs/](runs/runs.rst). The specification starts at
 
     make ci
 
-This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check,
+This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check, the
+read port's core reset bench,
 `signoff run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement with its constraint, macro, supply and floorplan checks, and `signoff run --early`
 on the placed database, the lockstep comparison of the RTL with the synthesized netlist, and
@@ -105,7 +106,7 @@ Other targets:
 | `make bench` | every bench run with Verilator, as sign-off builds them |
 | `make bench-assert` | the same runs built with `--assert`, so that the RTL's assertions run (in CI) |
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
-| `make unit` | the unit benches of the stream, Jacobi and projection units |
+| `make unit` | the unit benches of the stream, read port, Jacobi and projection units; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads, also runs in CI |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
 | `make flow` | the flow through routing, the routed ECO, the design-rule ECO, fill and GDS (about 2 hours on 8 threads) |
 | `make congestion` | the global route's congestion map, drawn by the GUI off screen |
