@@ -134,8 +134,8 @@ cycle is lost and passed to the egress on ``err_lost`` (0 to 2):
 #. a vector interrupted by a new first word (code 2, its channel),
 #. a completed vector without a buffer (code 2, its channel).
 
-Configuration errors are reported in the cycle after the word. A vector without a
-buffer is reported in the third cycle after its last word, because the accumulator
+Configuration errors are reported in the cycle after the word, and an interrupted vector
+in the cycle after the first word that interrupts it. A vector without a buffer is reported in the third cycle after its last word, because the accumulator
 decides whether the channel is active. Every error counts in ``BAD_PACKETS`` or
 ``DROPPED_VECTORS`` whether it is reported or lost.
 

@@ -219,7 +219,8 @@ that the table does not name are ignored.
      - Sends a read response with register ``arg[7:0]`` on the egress stream.
 
 Packets are processed in stream order, so a ``READ_REG`` that follows a write returns the
-written value. The following are bad packets. Each counts in ``BAD_PACKETS`` and is
+written value. A ``READ_REG`` of ``BAD_PACKETS`` counts every bad packet before it in the
+stream, the one that its own header cuts included. The following are bad packets. Each counts in ``BAD_PACKETS`` and is
 reported with error code 1.
 
 * A header with opcode 0 or 6 to 15 (argument: the opcode). The packet ends at its header.
@@ -246,7 +247,8 @@ c L/4 + k L for k = 0, 1, 2, ... and each lasts exactly L frames. The four chann
 therefore staggered by a quarter of the length, and the first integration of channel c
 starts c quarters late at full length. A vector belongs to the integration that contains
 the frame in which its last word was accepted. A vector of channel c that completes before
-channel c's first integration start in the epoch is discarded without being counted.
+channel c's first integration start in the epoch is discarded without being counted or
+reported, whether or not it found a buffer.
 
 At the end of each integration the channel's update starts. The finished covariance is
 queued for the Jacobi engine, which runs one update at a time. An update whose
@@ -275,6 +277,9 @@ epoch starts at that frame with the new length:
 * Channel c's first integration of the new epoch starts at epoch frame c L/4 with the new
   L, and its vectors before that frame are discarded.
 
+A ``READ_REG`` whose header is sampled in the first cycle of the new epoch or later returns
+the new length.
+
 Egress stream
 -------------
 
@@ -300,13 +305,15 @@ consecutive cycles.
    * - error report
      - 1
      - ``{4'hE, code[3:0], arg[7:0]}``. Code 1 is a bad packet (``arg[3:0]`` the opcode,
-       0 for a stray word) and code 2 a dropped vector (``arg[1:0]`` the channel).
+       0 for a stray word) and code 2 a dropped vector (``arg[1:0]`` the channel). The
+       other argument bits are 0.
 
 Every integration end gives one status message for its channel. For an update it is sent
 when the weights are published or dropped, and it carries the number of nulls used, the
 number of vectors accumulated and the block exponent of the final matrix (``jac_exp``).
-For an ``EMPTY`` or ``CUT`` integration it is sent at the integration end, or after the
-status of the channel's previous update if that update is still running. It carries
+For an ``EMPTY`` or ``CUT`` integration it is produced within 16 cycles after the first
+cycle of the frame that ends the integration, or after the status of the channel's previous
+update if that update is still running. It carries
 ``nulls_used`` 0, the vectors accumulated so far and exponent 0. The snapshot count
 saturates at 0xFFFF.
 
@@ -336,7 +343,8 @@ saturates at 0xFFFF.
      - The integration was cut short by a length change.
    * - 5
      - ``EMPTY``
-     - No vector was accumulated in the integration.
+     - No vector was accumulated in an integration that was not cut. A cut integration
+       carries ``CUT`` alone, also when it accumulated no vector.
    * - 6
      - ``EGRESS_LOST``
      - A message was lost to the egress since the previous status message.
@@ -396,7 +404,8 @@ and saturates at 0xFFFF.
      - threshold of channel c, bits 15 to 0
    * - 0x18 + c
      - ``LAST_SNAPSHOTS``
-     - vectors accumulated in channel c's last finished integration, updated at its end
+     - vectors accumulated in channel c's last integration that ended or was cut, updated
+       at its end
    * - 0x1C + c
      - ``LAST_STATUS``
      - first word of channel c's last status message
@@ -431,7 +440,10 @@ The core publishes each channel through a valid bit and a select bit, and exactl
 them changes per event. The first update after a core reset writes buffer 0 and raises
 the valid bit. Each later update writes the other buffer and flips the select, but only
 if the beamformer has acknowledged the previous flip, which it does by applying it at a
-word 0 read. If the acknowledgement is missing when the write is due, for example because
+word 0 read. A later update is published when the beamformer's applied select equals the
+published select, which holds after a core reset, once the read side has cleared (see
+Resets), until the first flip, and afterwards once a word 0 read has applied the previous
+flip. If the acknowledgement is missing when the write is due, for example because
 ``bf_clk`` is stopped or no word 0 was read, the update's weights are dropped. The update
 is then counted in ``DROPPED_UPDATES`` and its status carries ``DROPPED``.
 
@@ -472,8 +484,9 @@ the read port, which goes on answering reads, with 0 for every channel.
      - All core state: ingress buffers and open packets, configuration (to its defaults),
        written flags, counters, integrations, queued updates, the egress FIFO, and each
        channel's publish state in both domains.
-     - The beamformer port keeps serving reads, and every channel reads as 0 from the
-       moment ``rst_n`` asserts until the channel's next update is published and applied.
+     - The beamformer port keeps serving reads. Its publish state clears at a ``bf_clk``
+       edge, and every channel then reads as 0 until its next update is published and
+       applied (see Core reset at the read port).
    * - ``bf_rst_n``
      - The read pipeline and the applied buffer of every channel. ``bf_rd_data`` is 0 and
        reads are ignored while the reset is low.
@@ -485,6 +498,23 @@ A beamformer reset alone leaves the synchronizers of the core's valid and select
 they were, because only the core reset clears them. The first word 0 read of a channel
 after the release therefore applies the published buffer, from the first accepting edge
 on. Reads of other words return 0 until a word 0 read has applied it.
+
+Core reset at the read port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset reaches the read side through ``u_rst_core_bf`` and a second two-stage
+synchronizer in ``u_bfport``, and it clears the applied state and the reads in flight at a
+``bf_clk`` edge. No ``bf_clk`` register that stays out of reset and no port B pin of the
+output buffers sees the assertion between edges, so ``bf_rd_data`` changes only at
+``bf_clk`` edges and a read returns either 0 or its whole word:
+
+* A read sampled before ``rst_n`` falls returns its word.
+* A read sampled at the first rising edge of ``bf_clk`` after the fall returns its word or 0.
+* Every later read returns 0 until the channel's next update has been published and
+  applied.
+
+``u_rst_core_bf`` holds the assertion until ``bf_clk`` runs, so with ``bf_clk`` stopped
+the first edge after it runs again counts as the first edge after the fall.
 
 First accepted cycle
 ~~~~~~~~~~~~~~~~~~~~
@@ -520,13 +550,14 @@ cycles of the receiving clock for each crossing that a reset drives.
        ``clk``. Its own release synchronizer ``u_rst_bf`` runs on ``bf_clk``.
      - 4 ``bf_clk`` cycles (32 ns), which also cover 4 ``clk`` cycles (29.4 ns)
    * - ``rst_n``
-     - The valid and select bits, which the synchronizers in ``u_bfport`` carry to
-       ``bf_clk``. In the core, ``u_rst_core`` and the acknowledgement synchronizer behind
-       it form two chains in series.
-     - 4 ``bf_clk`` cycles, and 2 x 4 = 8 ``clk`` cycles
+     - In the core, ``u_rst_core`` and the acknowledgement synchronizer behind it form two
+       chains in series. The read side needs no ``bf_clk`` cycles, because
+       ``u_rst_core_bf`` holds the assertion and the read side stays cleared until the
+       cleared valid and select bits have crossed.
+     - 2 x 4 = 8 ``clk`` cycles
 
-At the nominal periods the 8 ``clk`` cycles of a core reset (58.8 ns) already cover its
-4 ``bf_clk`` cycles.
+While ``bf_clk`` is stopped a core reset needs only its 8 ``clk`` cycles, and the read side
+clears once ``bf_clk`` runs again (see Core reset at the read port).
 
 Where requests meet
 -------------------
