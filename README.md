@@ -14,6 +14,13 @@ or kept byte for byte:
 accumulator lanes west, Jacobi engine in the middle, projector, weight projection and
 beamformer port east.*
 
+## Design at the head of main
+
+Commit 2351279 changes the read port so that a core reset clears its publish state at a
+`bf_clk` edge (doc/design_review.rst, row 31; doc/interface.rst, Core reset at the read
+port). That design has passed the CI checks, but it has not yet been laid out or signed off.
+Release 1.2 below, and every figure in this file, belong to the design before the change.
+
 ## Release 1.2
 
 Release 1.2 is the design and flow of commit 2917b48. **Both revisions are signed off.**
@@ -141,6 +148,9 @@ compares each functional output bit at every clock edge after reset, with no del
 without the scan outputs.
 
 ## Open items
+
+- The read port change of commit 2351279 is not yet laid out or signed off in either
+  revision.
 
 - Revision B's flow report gives hold -0.010 ns at the fast corner in runs r26, r27 and r29
   where sign-off passes hold with 60 ps (+0.011 ns). The worst such path, a scan shift path
