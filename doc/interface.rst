@@ -495,7 +495,7 @@ the read port, which goes on answering reads, with 0 for every channel.
        that channel applies the published buffer first.
 
 A beamformer reset alone leaves the synchronizers of the core's valid and select bits as
-they were, because only the core reset clears them. The first word 0 read of a channel
+they were, because no reset clears them and the core's bits do not change. The first word 0 read of a channel
 after the release therefore applies the published buffer, from the first accepting edge
 on. Reads of other words return 0 until a word 0 read has applied it.
 

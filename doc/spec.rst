@@ -139,8 +139,8 @@ keeps the two ports on different buffers of a channel.
 A core reset clears the publish state in both domains, through ``u_rst_core_bf`` and a
 second synchronizer on the beamformer side, which clears that side at a ``bf_clk`` edge, so
 every channel reads as zero until its next update. A beamformer reset
-clears the read pipeline and the applied buffers only. The synchronizers of the core's
-bits are cleared by the core reset alone, so the published buffers are applied again at
+clears the read pipeline and the applied buffers only. No reset clears the synchronizers of
+the core's bits, which follow those bits, so the published buffers are applied again at
 the first word 0 read after the release. The reset lengths, the first accepted cycles and
 the behavior of each reset alone are given in the interface document.
 
