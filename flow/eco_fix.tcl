@@ -20,7 +20,9 @@ source flow/eco_routing.tcl
 source flow/eco_limits.tcl
 read_db $build/eco_rules.odb
 
-lassign {0.8 5 0.01 revb_fix} limit margin hold_margin prefix
+# Repair hold to 60 ps on the estimate. Run r31's extraction read 40 ps less hold slack than the
+# estimate at a memory address pin (u_proj/u_ram_p0 A_ADDR[6], -0.030 ns against a 0.01 ns margin).
+lassign {0.8 5 0.06 revb_fix} limit margin hold_margin prefix
 read_corners
 set_parasitics {slow fast}
 set ::clock_tree_built 1
