@@ -8,22 +8,15 @@ pair on TopMetal1 and all of its signal pins on Metal3 on the west and east edge
 it from its abstract LEF, time the chip around it with its Liberty models, and merge its GDS
 into the chip layout. TopMetal2 over the block belongs to you.
 
-Revision A's measured figures below come from run r21, in which ``make signoff`` built both
-revisions and their views at commit 24403b2 and ran the sign-off of both. The run started from
-run r20's databases through the routed ECO, whose inputs are the same at that commit, so its
-stages ran from the design-rule ECO on. Its sign-off runs began at commit fc43f06, which
-changes only the list of open sign-off items. Run r24 rebuilt revision A's final database at
-commit d810c93, with a DEF and a netlist byte for byte those of run r21, and signed it off
-again with the same figures.
-
-Revision B's measured figures come from run r26 at commit 2917b48. Its stages from the
-design-rule ECO on were run by hand with the Makefile's command lines, on run r23's revision
-B ECO database, which make builds unchanged at that commit. ``make handoff-b`` then wrote
-revision B's views and read them back. Both revisions are signed off, revision A in runs
-r21 and r24 and revision B in run r26. Run r29 rebuilt both revisions under make from an
-empty build folder, each database byte for byte that of runs r24 and r26, and run r30 signed
-both off on those databases at commit f72fa74, with the release bars as well
-(runs/signoff_r30.rst). The outline, the pin places and the supply straps are set by the
+Revision A's measured figures below come from run r31, in which ``make signoff`` built both
+revisions and their views from an empty build folder at commit 2351279 and signed revision A
+off. Revision B's come from run r32 at commit 099d617, which raised the hold margin of
+revision B's last repair after run r31's revision B had missed hold by 12.8 ps. Run r32 ran
+revision B from that repair on with the Makefile's command lines, on run r31's databases,
+and ``make handoff-b`` then wrote revision B's views and read them back
+(runs/signoff_r31.rst). Figures below that name runs r21, r24 and r26 were measured on the
+layout of release 1.2, before the read port change, and were not measured again on runs r31
+and r32. The outline, the pin places and the supply straps are set by the
 floorplan and power grid scripts, and revision B keeps those of revision A.
 
 Hand-off views
@@ -97,19 +90,16 @@ not judged, because sign-off judges it.
 the GDS, a missing pin, a renamed port, a truncated netlist, model, SPEF or GDS, a SPEF that
 ends early, a fast model with slow delays, an unknown SPEF net and an SDC name that matches
 nothing) and fails unless every check fails for the expected reason. It needs a routed
-database, so ``make signoff`` runs it and ``make ci`` does not. In run r21 all 14 damaged
+database, so ``make signoff`` runs it and ``make ci`` does not. In run r31 all 14 damaged
 copies were caught.
 
 The read-back timed the functional mode as the flow's final report of each revision did.
-Revision A's views of run r21 have +0.204 ns of setup slack at the slow corner, on the weight
-projection's operand-valid fanout, and +0.019 ns of hold slack at the fast corner. Revision
-B's views of run r26 have +0.398 ns of setup slack at the slow corner, on the fanout of the
-projector's count of nulls in use (``u_proj/proj_nulls_used``), and -0.010 ns of hold slack
-at the fast corner (-0.015 ns in total, over three endpoints in the flow's report). The worst
-of these is a path between two registers of the ingress's vector buffers
-(``u_ingress/vec_data``). Sign-off's own timing of revision A gave +0.397 ns of setup slack at
-the slow corner, on the same operand-valid fanout, and +0.035 ns of hold slack at the fast
-corner.
+Revision A's views of run r31 have +0.065 ns of setup slack at the slow corner, on the
+vector-buffer select's fanout to the lanes' operands (``u_accum/seq_buffer`` to
+``u_accum/u_lane0/op_a``), and +0.015 ns of hold slack at the fast corner. Revision B's views
+of run r32 have +0.314 ns of setup slack at the slow corner and +0.011 ns of hold slack at the
+fast corner. Sign-off's own timing gave +0.224 ns of setup and +0.032 ns of hold slack in
+revision A, and +0.503 ns of setup and +0.029 ns of hold slack in revision B (run r32).
 
 Pins
 ----
@@ -610,19 +600,19 @@ which its SDC views carry and with which its models were written.
      - ``build/flow/handoff``
      - ``build/revb/handoff``
    * - placed and routed cells
-     - 108,265
-     - 109,208
+     - 107,996
+     - 109,077
    * - setup, hold slack at sign-off
-     - +0.397 ns, +0.035 ns
-     - +0.577 ns, +0.011 ns (60 ps of uncertainty)
+     - +0.224 ns, +0.032 ns
+     - +0.503 ns, +0.029 ns (60 ps of uncertainty)
    * - sign-off
-     - passed in runs r21 and r24
-     - passed in run r26
+     - passed in run r31
+     - not passed: 3 pins over 0.8 ns in run r32
 
-In run r26 revision B added 943 cells (17,650 um2, 1.12% of revision A's cell area),
-resized 1,136 and moved 533 (0.49% of the cells), against its budget of 3% added and 2%
-moved. Run r26's flow extraction has no pin over the 0.8 ns transition limit at the slow
-corner and no memory input over its own limit, and its sign-off passed every check. Take every view of the revision that
+In run r32 revision B added 1,081 cells (20,577 um2, 1.31% of revision A's cell area),
+resized 1,148 and moved 602 (0.56% of the cells), against its budget of 3% added and 2%
+moved. Its sign-off found 3 pins over the 0.8 ns transition limit, on the net of one hold
+buffer, so revision B is not signed off at this commit. Take every view of the revision that
 you integrate from its own folder, because the netlist, parasitics and models of the two
 revisions differ.
 

@@ -474,6 +474,31 @@ measured because the run stopped before that stage.
      - 0 router violations; revision A and revision B ``SIGNOFF PASS``, and with the release
        bars; own checks 14 passed, 0 failed
      - run r29's databases
+   * - r31
+     - commit 2351279 (the read port's retimed core reset), clean checkout, empty build
+       folder, ``RECORD=1 THREADS=8 JOBS=6 make signoff``
+     - both revisions from synthesis, their views and revision A's sign-off; revision B's
+       sign-off of slack alone
+     - A -0.424 (15) at global route, +0.065 flow's extraction, +0.224 sign-off; B +0.314
+       flow's extraction
+     - 0
+     - A +0.015 fast, flow, +0.032 sign-off; B -0.030 fast, flow (60 ps, 2 endpoints),
+       -0.013 sign-off
+     - 0
+     - 0 router violations; revision A ``SIGNOFF PASS``, and with the release bars;
+       revision B ``SIGNOFF FAIL`` in slack; own checks passed
+     - A 107,996 cells, 52.29%; B 108,960 cells
+   * - r32
+     - commit 099d617 (60 ps hold margin in revision B's last repair), run r31's databases,
+       revision B from its last repair on by hand, then ``make handoff-b``
+     - revision B's final database, views and sign-off
+     - +0.314 flow's extraction; +0.503 sign-off
+     - 0
+     - +0.011 fast, flow (60 ps); +0.029 sign-off
+     - 0
+     - 0 router violations; ``electrical`` failed, 3 pins over 0.8 ns (0.937 ns) on one hold
+       buffer's net
+     - 109,077 cells, 1.31% added
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -489,4 +514,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
 r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
 and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1), ``f1_fill.rst`` (f1),
-``signoff_r29.rst`` (r29, t2) and ``signoff_r30.rst`` (r30).
+``signoff_r29.rst`` (r29, t2), ``signoff_r30.rst`` (r30) and ``signoff_r31.rst`` (r31,
+r32).

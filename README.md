@@ -7,87 +7,74 @@ removes up to three of the strongest interferers, and applies it to four beam we
 vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
 136 MHz core clock, fifteen SRAM macros and about 108,000 placed and routed cells.
 
-![Routed layout, run r21](runs/r21_routed_small.png)
+![Routed layout, run r31](runs/r31_routed_small.png)
 
-*Routed layout of revision A, run r21 (commit 24403b2), which runs r24 and r27 to r30 rebuilt
-or kept byte for byte:
-accumulator lanes west, Jacobi engine in the middle, projector, weight projection and
-beamformer port east.*
+*Routed layout of revision A, run r31 (commit 2351279): accumulator lanes west, Jacobi engine
+in the middle, projector, weight projection and beamformer port east.*
 
 ## Design at the head of main
 
-Commit 2351279 changes the read port so that a core reset clears its publish state at a
-`bf_clk` edge (doc/design_review.rst, row 31; doc/interface.rst, Core reset at the read
-port). That design has passed the CI checks, but it has not yet been laid out or signed off.
-Release 1.2 below, and every figure in this file, belong to the design before the change.
+The head of main is the design and flow of commit 099d617. **Revision A is signed off.
+Revision B is not: it misses one sign-off check.** The read port clears its publish state at
+a `bf_clk` edge after a core reset (doc/design_review.rst, row 31), and revision B's last
+repair keeps 60 ps of hold margin.
 
-## Release 1.2
+Run r31 is one `RECORD=1 THREADS=8 JOBS=6 make signoff` on a clean checkout of commit 2351279
+with an empty build folder. It built both revisions from synthesis with their views, signed
+revision A off and passed every own check, and its revision B missed hold by 12.8 ps at one
+memory's address pins. Commit 099d617 raised the hold margin of revision B's last repair
+(`flow/eco_fix.tcl`) from 10 to 60 ps, which no earlier stage reads. Run r32 ran revision B
+from that repair on with the Makefile's command lines, by hand, on run r31's databases, then
+`make handoff-b` and revision B's sign-off. Its hold passed and three pins of one hold
+buffer's net went over revision B's 0.8 ns transition limit (runs/signoff_r31.rst):
 
-Release 1.2 is the design and flow of commit 2917b48. **Both revisions are signed off.**
+- revision A, run r31: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+- revision A with the release bars, run r31: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+- revision B, run r32: `FAIL  electrical   17 of 19 items passed` (3 pins over 0.8 ns), with slack, corners, frozen, equivalence, crossings, coverage, placement and antennas passed
+- the project's own checks in run r31's `scripts/signoff.sh`: every one passed, and revision
+  B's change budget and views passed again on run r32's database
 
-Run r30 is one `RECORD=1 make signoff` on a clean checkout of commit f72fa74, whose design,
-flow and sign-off configuration are those of 2917b48 (the commits between them change
-records, documents and `flow/fill.py`, which no stage reads). Its build folder was run
-r29's, which `RECORD=1 make signoff` had filled from an empty folder at commit bb1b67b.
-Every stage's inputs were unchanged, so make rebuilt no database, checked both revisions'
-views again and signed both revisions off in one invocation, and every own check passed
-(runs/signoff_r30.rst):
-
-- revision A: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-- revision B: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
-- the project's own checks in `scripts/signoff.sh`: 14 passed, 0 failed
-- revision A with the release bars, run r30 at commit f72fa74 on the database that it had
-  just signed off: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-- revision B with the release bars, the same: `SIGNOFF PASS rfi_engine_revb: 31 passed; not applicable: rebuilt, levels, faults`
-
-So runs r29 and r30 took both revisions from an empty build folder to their sign-off under
-make. Run r29 built every stage of both revisions from synthesis, and its databases, from
-the synthesized netlist to each revision's final DEF and Verilog, are byte for byte those
-of runs r24 and r26. It signed off revision A and was stopped during revision B's sign-off
-(runs/signoff_r29.rst). Run r30 finished both.
-
-Run r27, one `RECORD=1 make signoff` on a clean checkout of commit 6a5c4f9 whose build
-folder started with runs r24 and r26's databases, had signed off both revisions before
-(runs/signoff_r27.rst).
-
-Release 1.1 (commit fc43f06, run r21, runs/signoff_r21.rst) signed off revision A only, and
-release 1.0 (commit fdf0e0d, run r20, runs/signoff_r20.rst) neither revision. The figures
-below come from run r30 unless a row names another run.
+Release 1.2 (commit 2917b48, runs r29 and r30, runs/signoff_r30.rst) is the last release with
+both revisions signed off, on the design before the read port change. Release 1.1 (commit
+fc43f06, run r21) signed off revision A only, and release 1.0 (commit fdf0e0d, run r20)
+neither.
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Run r30's figures are those of runs r24
-(revision A) and r26 (revision B), whose databases runs r27 to r30 hold byte for byte; "flow" marks
-the flow's own extraction.
+Each figure names the run that gave it, r31 at commit 2351279 for revision A and r32 at
+commit 099d617 for revision B.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS +0.397 ns; revision B +0.577 ns | r30, f72fa74 |
-| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r30, f72fa74 |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.035 ns; revision B +0.011 ns | r30, f72fa74 |
-| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r30 |
-| power at the workload | none | 145.39 mW at the typical corner; revision B 146.61 mW | r30, f72fa74 |
-| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r30, f72fa74 |
-| utilization | 52% (51.5% to 52.5% routed) | 52.31% routed; 49.53% placed, within 49.0% to 52.5%; revision B 52.72% | r30, f72fa74 |
-| macros | 15, apart | 15, at least 12 um apart | r30, f72fa74 |
-| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.635 ns, 0.310 ns | r30, f72fa74, scripts/check_clocks.tcl |
-| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.688 ns, 0.021 ns | r30, f72fa74, scripts/check_clocks.tcl |
-| memory clock lead | 0.3 ns, within 0.15 ns | 0.274 to 0.393 ns ahead of the register mean | r30, f72fa74, scripts/check_clocks.tcl |
-| clock-pin slew at typical | 150 ps | 67.4 ps by sign-off, 69.7 ps by the own check; revision B 68.4 ps by sign-off | r30, f72fa74 |
-| port register skew | 0.5 ns | 0.065 ns; revision B 0.104 ns | r30, f72fa74 |
-| hold buffers | under 10% of cell area | 766 cells, 0.79% of cell area | r30, f72fa74 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in both revisions, memory inputs within their own 0.5952 ns | r30, f72fa74 |
-| capacitance | Liberty's limits | no pin over in either revision | r30, f72fa74 |
-| port buffers | one at each switching port | every port buffered in both revisions | r30, f72fa74 |
-| static IR drop | 3% per rail | 0.113% (1.35 mV); revision B 0.141% (1.69 mV) | r30, f72fa74 |
-| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r30, f72fa74 |
-| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r30, f72fa74 |
-| revision B change budget | 3% cells added, 2% moved | 1.12% of cell area added (943 cells), 0.49% of cells moved, 1,136 resized | r30, f72fa74, scripts/check_revb.py |
-| gate simulation | every run from 3 random starts and all ones | 14 of 14 items in both revisions | r30, f72fa74 |
-| equivalence of layout and synthesis | equal | passes in both revisions | r30, f72fa74 |
-| RTL against netlist | equal | passes in both revisions | r30, f72fa74 |
-| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20, in both revisions | r30, f72fa74; runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r30, f72fa74 |
+| core clock `clk`, slow corner | 7.352 ns | WNS +0.224 ns; revision B +0.503 ns | r31; r32 |
+| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r31; r32 |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.032 ns; revision B +0.029 ns (-0.013 ns in run r31) | r31; r32 |
+| update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r31 |
+| power at the workload | none | 145.76 mW at the typical corner | r31 |
+| outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r31 |
+| utilization | 52% (51.5% to 52.5% routed) | 52.29% routed; 49.52% placed, within 49.0% to 52.5%; revision B 52.8% | r31; r32 |
+| macros | 15, apart | 15, sign-off's macro check passes | r31 |
+| `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.702 ns, 0.352 ns | r31, scripts/check_clocks.tcl |
+| `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.688 ns, 0.039 ns | r31, scripts/check_clocks.tcl |
+| memory clock lead | 0.3 ns, within 0.15 ns | 0.214 to 0.395 ns ahead of the register mean | r31, scripts/check_clocks.tcl |
+| clock-pin slew at typical | 150 ps | 58.4 ps by sign-off, 60.4 ps by the own check | r31 |
+| port register skew | 0.5 ns | 0.076 ns | r31 |
+| hold buffers | under 10% of cell area | 781 cells, 0.81% of cell area | r31 |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in revision A; revision B 3 pins over, worst 0.937 ns | r31; r32 |
+| capacitance | Liberty's limits | no pin over in either revision | r31; r32 |
+| port buffers | one at each switching port | every port buffered in both revisions | r31; r32 |
+| static IR drop | 3% per rail | 0.205% (2.45 mV) | r31 |
+| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass; revision B antennas pass | r31; r32 |
+| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r31 |
+| revision B change budget | 3% cells added, 2% moved | 1.31% of cell area added (1,081 cells), 0.56% of cells moved, 1,148 resized | r32, scripts/check_revb.py |
+| gate simulation | every run from 3 random starts and all ones | 14 of 14 items | r31 |
+| equivalence of layout and synthesis | equal | passes in both revisions | r31; r32 |
+| RTL against netlist | equal | passes | r31 |
+| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20 | r31; runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r31 |
+
+Where a row gives no figure for revision B, run r32's sign-off of revision B had not reached
+that check when this table was written (runs/signoff_r31.rst).
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -139,7 +126,7 @@ utilization and the outline, hold-buffer area, and revision B's change budget.
 `scripts/check_clocks.tcl` also reports clock-pin slew at the typical corner, which sign-off's
 `clocks` check judges as well.
 
-Sign-off's `rtl` check passes in both revisions of runs r21, r27 and r30, after the RTL
+Sign-off's `rtl` check passes in both revisions of runs r21, r27 and r30 and in revision A of run r31, after the RTL
 wrote every needless register copy once and synthesis kept the copies that split a fanout under their own names
 (runs/s9_register_copies.rst). The lockstep
 check, `make check-lockstep` (scripts/check_lockstep.sh), stays in CI as well. It runs every
@@ -149,15 +136,24 @@ without the scan outputs.
 
 ## Open items
 
-- The read port change of commit 2351279 is not yet laid out or signed off in either
-  revision.
-
-- Revision B's flow report gives hold -0.010 ns at the fast corner in runs r26, r27 and r29
-  where sign-off passes hold with 60 ps (+0.011 ns). The worst such path, a scan shift path
-  between two clock regions, reads the same -0.010 ns in the flow's timer with the fast
-  corner loaded alone and in shift mode, and +0.023 ns in sign-off's shift mode, so the
-  20 ps lie between the two timers (trace t2, runs/signoff_r29.rst). A hold margin of
-  about 25 ps in revision B's last repair would close the flow's figure. It was not run.
+- Revision B of the head of main is not signed off (`signoff/pending`). In run r32 one hold
+  buffer that its last repair inserted (`u_proj/hold38011`, `sg13g2_dlygate4sd3_1`) stands
+  163 um from the flop that it feeds, and its net reaches 0.937 ns at the slow corner
+  against revision B's 0.8 ns. The repair places each hold buffer by the placement estimate
+  and routes it afterwards, and nothing checks the buffers' nets on the extraction again.
+  A pass that strengthens or splits the hold buffers' nets on the extraction of the last
+  repair's routing would cover it. It was not run. Run r31, with a 10 ps margin, missed
+  hold by 12.8 ps at `u_proj/u_ram_p0`'s `A_ADDR[6]` instead, where the repair's estimate
+  read about 40 ps more slack than the extraction.
+- Revision B's last repair and views ran by hand in run r32, so no single invocation of
+  `make signoff` has given both verdicts for the head of main. Run r31 was one from an
+  empty build folder, and it took 3 h 35 min to both revisions' layouts and views, with
+  revision A's verdict inside that time. At commit 099d617 make runs the same stages as run r32, but that was not
+  run.
+- The flow's timer and sign-off's differ in hold at the fast corner by about 17 to 20 ps:
+  revision A +0.015 ns in the flow against +0.032 ns at sign-off in run r31, revision B
+  -0.030 against -0.013 ns in run r31, and a scan shift path 20 ps apart in trace t2
+  (runs/signoff_r29.rst).
 - The clock distribution's nets have no spacing rule. Revision B's ECO routed a long signal
   net that had run on Metal5 beside a clock branch again on Metal3, and the branch's
   capacitance fell from 0.201 to 0.153 pF, which clocks `u_egress/out_data[14]` 72 ps
@@ -167,14 +163,11 @@ without the scan outputs.
 - The routed ECO repairs setup on the placement estimate only: a setup repair on the
   extraction crashed in OpenROAD's resizer (probe e1, runs/r19_routed_eco.rst).
 - The ingress's vector-buffer clock-gate enables were among the worst paths of most runs
-  since b3 (doc/design_review.rst, row 20). They pass in runs r18 to r21.
-- No single invocation of `make signoff` has gone from an empty build folder to both
-  revisions' verdicts. Run r29 built both revisions from an empty folder and signed off
-  revision A, and run r30, on r29's build folder at a later commit whose stage inputs were
-  unchanged, signed off both (runs/signoff_r30.rst). By run r29's stage times and run r30's sign-off
-  times, such an invocation takes about five and a half hours at eight threads.
+  since b3 (doc/design_review.rst, row 20). They pass in runs r18 to r21, and in run r31
+  they missed by 0.424 ns at global route until the routed ECO's driver strengthening
+  cleared them.
 - The control-logic mutant that holds `queue_pop` at 1 in `jacobi_ctrl.sv` survives in runs
-  r24, r29 and r30 and was set aside in runs r26 and r27, so the control figure is 17 or 18
+  r24, r29, r30 and r31 and was set aside in runs r26 and r27, so the control figure is 17 or 18
   of 20 from run to run with the same RTL and bench; its analysis sits at the edge of
   sign-off's proof (runs/mutants.rst). The bar is 70%.
 - DRC ran without the kit's extra rules (as at a release) and without density, and the block
@@ -185,3 +178,11 @@ without the scan outputs.
   doc/integration.rst).
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
+- The testbench's core reset check accepts 0 or the old word for any read sampled from 4.5
+  `bf_clk` periods before `rst_n` falls to 1.5 after, which is looser than the interface's
+  rule (a read sampled before the fall returns its word). The read port bench
+  (`tests/unit/bfport`) checks the rule exactly.
+- A beamformer reset clears `read_en` at once, so port B's enable of the output buffer in use
+  can fall between `bf_clk` edges when `bf_rst_n` asserts. Port B only reads, and
+  `bf_rd_data` stays 0 while the beamformer reset is low. This was reasoned about, not
+  simulated with timing.
