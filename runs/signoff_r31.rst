@@ -95,7 +95,10 @@ path +0.503 ns. The three pins over the limit are the D and SCD pins of
 ``u_proj/hold38011`` (``sg13g2_dlygate4sd3_1``), which the last repair placed at
 (1580.6, 1160.5) um, next to its driver, 163 um below the flop that it feeds. The repair
 chooses and places hold buffers on the placement estimate and then routes their nets, and
-no later step reads those nets' extraction against the limit. Revision B is therefore not
+no later step reads those nets' extraction against the limit. A probe on run r32's final
+database read 0.26 ns at that D pin on the placement estimate and 0.937 ns at sign-off, and
+the net's routed wire is 675 um long, against 173 um between its pins: routed among every
+other net's kept wires, it took a fourfold detour. Revision B is therefore not
 signed off, and ``signoff/pending`` lists the miss.
 
 Run r32's sign-off had passed lock, design, size, structure, equivalence, bench, crossings,

@@ -138,9 +138,9 @@ without the scan outputs.
 
 - Revision B of the head of main is not signed off (`signoff/pending`). In run r32 one hold
   buffer that its last repair inserted (`u_proj/hold38011`, `sg13g2_dlygate4sd3_1`) stands
-  163 um from the flop that it feeds, and its net reaches 0.937 ns at the slow corner
-  against revision B's 0.8 ns. The repair places each hold buffer by the placement estimate
-  and routes it afterwards, and nothing checks the buffers' nets on the extraction again.
+  163 um from the flop that it feeds, and its net, routed 675 um long among the other nets'
+  kept wires, reaches 0.937 ns at the slow corner against revision B's 0.8 ns (0.26 ns on the
+  placement estimate). Nothing checks the last repair's routed nets on the extraction again.
   A pass that strengthens or splits the hold buffers' nets on the extraction of the last
   repair's routing would cover it. It was not run. Run r31, with a 10 ps margin, missed
   hold by 12.8 ps at `u_proj/u_ram_p0`'s `A_ADDR[6]` instead, where the repair's estimate
