@@ -147,7 +147,10 @@ $(REVB_BUILD)/final.gds: $(FLOW_BUILD)/final.gds $(REVB_BUILD)/stamps/revb
 	$(call run_stage_in,$(REVB_BUILD),extract_rules,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/eco_rules.odb \
 	  EXTRACT_SPEF=$(REVB_BUILD)/eco_rules.spef $(OPENROAD) flow/extract.tcl)
 	$(call run_stage_in,$(REVB_BUILD),eco_fix,$(REVB_ENV) $(OPENROAD) flow/eco_fix.tcl)
-	$(call run_stage_in,$(REVB_BUILD),finish,$(REVB_ENV) FINISH_DB=$(REVB_BUILD)/eco_fix.odb $(OPENROAD) flow/finish.tcl)
+	$(call run_stage_in,$(REVB_BUILD),extract_fix,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/eco_fix.odb \
+	  EXTRACT_SPEF=$(REVB_BUILD)/eco_fix.spef $(OPENROAD) flow/extract.tcl)
+	$(call run_stage_in,$(REVB_BUILD),eco_fix2,$(REVB_ENV) FIX_PASS=2 $(OPENROAD) flow/eco_fix.tcl)
+	$(call run_stage_in,$(REVB_BUILD),finish,$(REVB_ENV) FINISH_DB=$(REVB_BUILD)/eco_fix2.odb $(OPENROAD) flow/finish.tcl)
 	$(call run_stage_in,$(REVB_BUILD),extract_final,$(REVB_ENV) EXTRACT_DB=$(REVB_BUILD)/final.odb \
 	  EXTRACT_SPEF=$(REVB_BUILD)/final.spef $(OPENROAD) flow/extract.tcl)
 	$(call run_stage_in,$(REVB_BUILD),final_report,$(REVB_ENV) $(OPENROAD) flow/final_report.tcl)

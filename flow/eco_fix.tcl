@@ -18,11 +18,21 @@ set ::eco_antenna_margin 30
 set ::eco_antenna_rounds 5
 source flow/eco_routing.tcl
 source flow/eco_limits.tcl
-read_db $build/eco_rules.odb
+
+# Run twice: the second pass reads the extraction of the first pass's routing. A changed net routed
+# among the kept wires can detour, and run r32's one pass left a hold buffer's net 675 um long for
+# 173 um between its pins, 0.937 ns at sign-off, which its estimate had put at 0.26 ns.
+set pass [expr {[info exists ::env(FIX_PASS)] ? $::env(FIX_PASS) : 1}]
+set start [expr {$pass == 1 ? "eco_rules" : "eco_fix"}]
+set stage [expr {$pass == 1 ? "eco_fix" : "eco_fix$pass"}]
+read_db $build/$start.odb
 
 # Repair hold to 60 ps on the estimate. Run r31's extraction read 40 ps less hold slack than the
 # estimate at a memory address pin (u_proj/u_ram_p0 A_ADDR[6], -0.030 ns against a 0.01 ns margin).
 lassign {0.8 5 0.06 revb_fix} limit margin hold_margin prefix
+if {$pass > 1} {
+  set prefix revb_fix$pass
+}
 read_corners
 set_parasitics {slow fast}
 set ::clock_tree_built 1
@@ -33,8 +43,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set guides [save_guides]
 estimate_parasitics -placement
-read_extracted $build/eco_rules.spef
-report_corners eco_fix_before
+read_extracted $build/$start.spef
+report_corners ${stage}_before
 set block [ord::get_db_block]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
@@ -85,10 +95,10 @@ if {[llength $changed] > 0} {
   # saved guides back, and the detailed router keeps the other nets' wires
   destroy_wires $changed
   set_layer_adjustments
-  global_route -congestion_report_file $reports/eco_fix_congestion.rpt
+  global_route -congestion_report_file $reports/${stage}_congestion.rpt
   set kept [restore_guides $guides $changed]
   puts "eco_fix: $kept nets keep their guides and wires, [llength $changed] changed nets are routed again"
-  set drc_report $reports/eco_fix_drc.rpt
+  set drc_report $reports/${stage}_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
   for {set round 0} {$round < $::eco_antenna_rounds} {incr round} {
     set cells [llength [$block getInsts]]
@@ -106,6 +116,6 @@ if {[llength $changed] > 0} {
   }
   puts "eco_fix: [router_violations $drc_report] router violations"
 }
-check_antennas -report_file $reports/eco_fix_antennas.txt
-report_size eco_fix
-write_db $build/eco_fix.odb
+check_antennas -report_file $reports/${stage}_antennas.txt
+report_size $stage
+write_db $build/$stage.odb
