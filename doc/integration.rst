@@ -10,13 +10,13 @@ into the chip layout. TopMetal2 over the block belongs to you.
 
 Revision A's measured figures below come from run r31, in which ``make signoff`` built both
 revisions and their views from an empty build folder at commit 2351279 and signed revision A
-off. Revision B's come from run r32 at commit 099d617, which raised the hold margin of
-revision B's last repair after run r31's revision B had missed hold by 12.8 ps. Run r32 ran
+off. Revision B's come from run r33 at commit 8117c5e, whose last repair keeps 60 ps of hold
+margin and runs a second pass on the extraction of its own routing. Runs r32 and r33 ran
 revision B from that repair on with the Makefile's command lines, on run r31's databases,
-and ``make handoff-b`` then wrote revision B's views and read them back
-(runs/signoff_r31.rst). Figures below that name runs r21, r24 and r26 were measured on the
+and ``make handoff-b`` then wrote revision B's views and read them back. Both revisions are
+signed off (runs/signoff_r31.rst). Figures below that name runs r21, r24 and r26 were measured on the
 layout of release 1.2, before the read port change, and were not measured again on runs r31
-and r32. The outline, the pin places and the supply straps are set by the
+and r33. The outline, the pin places and the supply straps are set by the
 floorplan and power grid scripts, and revision B keeps those of revision A.
 
 Hand-off views
@@ -97,9 +97,9 @@ The read-back timed the functional mode as the flow's final report of each revis
 Revision A's views of run r31 have +0.065 ns of setup slack at the slow corner, on the
 vector-buffer select's fanout to the lanes' operands (``u_accum/seq_buffer`` to
 ``u_accum/u_lane0/op_a``), and +0.015 ns of hold slack at the fast corner. Revision B's views
-of run r32 have +0.314 ns of setup slack at the slow corner and +0.011 ns of hold slack at the
+of run r33 have +0.314 ns of setup slack at the slow corner and +0.011 ns of hold slack at the
 fast corner. Sign-off's own timing gave +0.224 ns of setup and +0.032 ns of hold slack in
-revision A, and +0.503 ns of setup and +0.029 ns of hold slack in revision B (run r32).
+revision A, and +0.503 ns of setup and +0.029 ns of hold slack in revision B (run r33).
 
 Pins
 ----
@@ -601,18 +601,17 @@ which its SDC views carry and with which its models were written.
      - ``build/revb/handoff``
    * - placed and routed cells
      - 107,996
-     - 109,077
+     - 109,078
    * - setup, hold slack at sign-off
      - +0.224 ns, +0.032 ns
      - +0.503 ns, +0.029 ns (60 ps of uncertainty)
    * - sign-off
      - passed in run r31
-     - not passed: 3 pins over 0.8 ns in run r32
+     - passed in run r33
 
-In run r32 revision B added 1,081 cells (20,577 um2, 1.31% of revision A's cell area),
+In run r33 revision B added 1,082 cells (20,592 um2, 1.31% of revision A's cell area),
 resized 1,148 and moved 602 (0.56% of the cells), against its budget of 3% added and 2%
-moved. Its sign-off found 3 pins over the 0.8 ns transition limit, on the net of one hold
-buffer, so revision B is not signed off at this commit. Take every view of the revision that
+moved, and its sign-off passed every check. Take every view of the revision that
 you integrate from its own folder, because the netlist, parasitics and models of the two
 revisions differ.
 

@@ -499,6 +499,16 @@ measured because the run stopped before that stage.
      - 0 router violations; ``electrical`` failed, 3 pins over 0.8 ns (0.937 ns) on one hold
        buffer's net
      - 109,077 cells, 1.31% added
+   * - r33
+     - commit 8117c5e (a second pass of revision B's last repair), run r32's databases,
+       revision B from the second pass on by hand, then ``make handoff-b``
+     - revision B's final database, views and sign-off
+     - +0.314 flow's extraction; +0.503 sign-off
+     - 0
+     - +0.011 fast, flow (60 ps); +0.029 sign-off
+     - 0
+     - 0 router violations; ``SIGNOFF PASS rfi_engine_revb``
+     - 109,078 cells, 1.31% added
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -514,5 +524,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
 r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
 and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1), ``f1_fill.rst`` (f1),
-``signoff_r29.rst`` (r29, t2), ``signoff_r30.rst`` (r30) and ``signoff_r31.rst`` (r31,
-r32).
+``signoff_r29.rst`` (r29, t2), ``signoff_r30.rst`` (r30) and ``signoff_r31.rst`` (r31 to
+r33).

@@ -1,5 +1,5 @@
-Runs r31 and r32: the retimed core reset in the read port, laid out and signed off
-==================================================================================
+Runs r31 to r33: the retimed core reset in the read port, laid out and signed off
+=================================================================================
 
 Commit 2351279 changes the read port so that a core reset clears its publish state at a
 ``bf_clk`` edge, through a second two-stage synchronizer, in place of clearing it at once
@@ -18,7 +18,10 @@ repair on with the Makefile's command lines, by hand, on a copy of run r31's bui
 then wrote revision B's content stamp with ``flow/stamp.py`` so that ``make handoff-b`` took
 the new database as current and built its views. Revision B's sign-off then ran alone with
 ``--record``. No stage before the last repair reads ``flow/eco_fix.tcl``, so a ``make
-signoff`` at 099d617 from an empty folder runs the same stages.
+signoff`` at 099d617 from an empty folder runs the same stages. Its revision B passed hold
+and missed the transition limit on one hold buffer's net. Run r33, at commit 8117c5e, adds a
+second pass of the last repair on the extraction of the first, in the same way on a copy of
+run r32's build folder.
 
 Stage times
 -----------
@@ -98,13 +101,59 @@ chooses and places hold buffers on the placement estimate and then routes their 
 no later step reads those nets' extraction against the limit. A probe on run r32's final
 database read 0.26 ns at that D pin on the placement estimate and 0.937 ns at sign-off, and
 the net's routed wire is 675 um long, against 173 um between its pins: routed among every
-other net's kept wires, it took a fourfold detour. Revision B is therefore not
-signed off, and ``signoff/pending`` lists the miss.
+other net's kept wires, it took a fourfold detour. Run r32's revision B is therefore
+not signed off, and ``signoff/pending`` listed the miss until run r33.
 
-Run r32's sign-off had passed lock, design, size, structure, equivalence, bench, crossings,
-coverage, antennas, frozen, placement, parasitics, slack and corners, and failed electrical,
-when this record was written. Its other checks (rtl, gatesim, mutants, drc, lvs, grid, ir,
-power, routing, macros, clocks and the constraint checks) had not finished.
+Every other check of run r32's sign-off passed:
+
+::
+
+   SIGNOFF FAIL rfi_engine_revb (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+Run r33: a second pass of the last repair
+-----------------------------------------
+
+Commit f74c104 runs ``flow/eco_fix.tcl`` twice. The second pass (``FIX_PASS=2``) reads the
+extraction of the first pass's database, so it sees the detoured net as it was routed. A
+probe of that pass on run r32's final database, outside the build, left no pin over the
+limit in sign-off's electrical check, whose only complaint was the pending row that the miss
+no longer needed (``nothing fails under the pending row rfi_engine_revb:electrical``).
+Commit 8117c5e removed that row.
+
+Run r33 took a copy of run r32's build folder at commit 8117c5e and ran the Makefile's new
+stages by hand, the extraction of the first pass and the second pass, then finish,
+extraction, report and GDS. The second pass found the one net over 0.76 ns and put a drive-4
+buffer at its driver, with 1 cell added and 2 nets routed again:
+
+::
+
+   revb_fix2: 1 nets over 0.76 ns, 0 drivers swapped, 1 buffered, 0 left
+   [INFO RSZ-0033] No hold violations found.
+   eco_fix: 1 cells added
+   eco_fix: 2 nets changed
+   final: slow        0.314      0.000        0      0.155      0.000        0
+   final: fast        2.421      0.000        0      0.011      0.000        0
+   final: standard cells 109078, 1598390 um2, utilization 52.8%
+
+Stage times: extraction 33 s, second pass 579 s, finish 134 s, extraction 32 s, report 72 s,
+GDS 17 s. Revision B's content stamp was then written with ``flow/stamp.py``, as in run r32,
+and ``make handoff-b`` built the views, while revision B's sign-off ran with ``--record``:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 1934 s
+   PASS  slack        36 of 36 items passed, 1937 s
+   PASS  lvs          12 of 12 items passed, 2078 s
+   PASS  rtl          7 of 7 items passed, 2619 s
+   PASS  mutants      2 of 2 items passed, 3457 s
+   PASS  gatesim      14 of 14 items passed, 3470 s
+   figures: bench_update_cycles=45308 synth_cells=94444 die_area_um2=5.7315e+06 core_area_um2=5.6666e+06 cell_area_um2=1.5984e+06 wire_length_um=5.4523e+06 power_mw=147.1 period_ns=7.352 setup_slack_ns=0.50326 hold_slack_ns=0.029197 timed_endpoints=45871 exceptions=16 excepted_endpoints=68 max_delays_ns=7
+   SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The sign-off started at 22:31 and ended at 23:29 UTC. Its mutant survivors are those of run
+r31's revision A (runs/mutants.rst). ``make handoff-b`` read back every view (func slow
+setup +0.314 ns, fast hold +0.011 ns), and ``scripts/check_revb.py`` passed with 1,082 cells
+added (1.31% of revision A's cell area), 602 moved (0.56%) and 1,148 resized.
 
 Own checks
 ----------
@@ -137,8 +186,9 @@ Not run
 
 Sign-off with the release bars ran for revision A of run r31 on the same database, beside the
 other runs, and passed: ``SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen,
-rebuilt, levels, faults`` (drc 2,252 s). It did not run for revision B. Run r31's own sign-off of revision B went on to its end at a lower priority
-beside run r32; its other checks are given above where they had finished.
+rebuilt, levels, faults`` (drc 2,252 s). It did not run for revision B. Run r31's own sign-off of revision B, which ran at a lower priority beside run r32, ended
+without a verdict after its antenna check, and ``scripts/signoff.sh`` counted it as failed
+(``13 passed, 1 failed``). Its slack miss comes from the separate run above.
 
 .. image:: r31_routed_small.png
 
@@ -147,3 +197,7 @@ beside run r32; its other checks are given above where they had finished.
 .. image:: r32_revb_routed_small.png
 
 *Revision B, run r32.*
+
+.. image:: r33_revb_routed_small.png
+
+*Revision B, run r33.*

@@ -12,69 +12,75 @@ vectors, which the beamformer reads on its own clock. It is built flat in IHP SG
 *Routed layout of revision A, run r31 (commit 2351279): accumulator lanes west, Jacobi engine
 in the middle, projector, weight projection and beamformer port east.*
 
-## Design at the head of main
+## Release 1.3
 
-The head of main is the design and flow of commit 099d617. **Revision A is signed off.
-Revision B is not: it misses one sign-off check.** The read port clears its publish state at
-a `bf_clk` edge after a core reset (doc/design_review.rst, row 31), and revision B's last
-repair keeps 60 ps of hold margin.
+Release 1.3 is the design and flow of commit 8117c5e. **Both revisions are signed off.** Its
+read port clears the publish state at a `bf_clk` edge after a core reset
+(doc/design_review.rst, row 31). Revision B's last repair keeps 60 ps of hold margin and runs
+a second pass on the extraction of its own routing.
 
 Run r31 is one `RECORD=1 THREADS=8 JOBS=6 make signoff` on a clean checkout of commit 2351279
 with an empty build folder. It built both revisions from synthesis with their views, signed
-revision A off and passed every own check, and its revision B missed hold by 12.8 ps at one
-memory's address pins. Commit 099d617 raised the hold margin of revision B's last repair
-(`flow/eco_fix.tcl`) from 10 to 60 ps, which no earlier stage reads. Run r32 ran revision B
-from that repair on with the Makefile's command lines, by hand, on run r31's databases, then
-`make handoff-b` and revision B's sign-off. Its hold passed and three pins of one hold
-buffer's net went over revision B's 0.8 ns transition limit (runs/signoff_r31.rst):
+revision A off and passed every own check but revision B's verdict: its revision B missed
+hold by 12.8 ps at one memory's address pins. Two changes to revision B's last repair
+(`flow/eco_fix.tcl`, which no earlier stage reads) followed, each run by hand with the
+Makefile's command lines on a copy of the build folder before it. Run r32 (commit 099d617, a
+60 ps hold margin) passed hold and left one hold buffer's net, routed 675 um long, at
+0.937 ns against the 0.8 ns limit. Run r33 (commit 8117c5e, a second pass on the extraction
+of the first pass's routing) buffered that net. `make handoff-b` built revision B's views,
+and revision B's sign-off ran with `--record` (runs/signoff_r31.rst):
 
 - revision A, run r31: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
 - revision A with the release bars, run r31: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-- revision B, run r32: `FAIL  electrical   17 of 19 items passed` (3 pins over 0.8 ns), with slack, corners, frozen, equivalence, crossings, coverage, placement and antennas passed
-- the project's own checks in run r31's `scripts/signoff.sh`: every one passed, and revision
-  B's change budget and views passed again on run r32's database
+- revision B, run r33: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
+- the project's own checks in run r31's `scripts/signoff.sh`: 13 passed, and the one failure
+  was revision B's verdict; revision B's change budget and views passed again on run r33's
+  database
+- revision B with the release bars: not run
 
-Release 1.2 (commit 2917b48, runs r29 and r30, runs/signoff_r30.rst) is the last release with
-both revisions signed off, on the design before the read port change. Release 1.1 (commit
-fc43f06, run r21) signed off revision A only, and release 1.0 (commit fdf0e0d, run r20)
-neither.
+No single `make signoff` has given both verdicts for release 1.3, because revision B's last
+stages ran by hand (see Open items). The commits after 8117c5e change documents and records
+only.
+
+Release 1.2 (commit 2917b48, runs r29 and r30, runs/signoff_r30.rst) signed off both
+revisions of the design before the read port change, release 1.1 (commit fc43f06, run r21)
+revision A only, and release 1.0 (commit fdf0e0d, run r20) neither.
 
 ## Targets and results
 
-Each figure names the run that gave it, r31 at commit 2351279 for revision A and r32 at
-commit 099d617 for revision B.
+Each figure names the run that gave it, r31 at commit 2351279 for revision A and r33 at
+commit 8117c5e for revision B.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock `clk`, slow corner | 7.352 ns | WNS +0.224 ns; revision B +0.503 ns | r31; r32 |
-| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r31; r32 |
-| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.032 ns; revision B +0.029 ns (-0.013 ns in run r31) | r31; r32 |
+| core clock `clk`, slow corner | 7.352 ns | WNS +0.224 ns; revision B +0.503 ns | r31; r33 |
+| beamformer clock `bf_clk` | 8.0 ns | met in both revisions | r31; r33 |
+| hold, every corner | 0 ns (40 ps uncertainty, 60 ps in revision B) | +0.032 ns; revision B +0.029 ns (-0.013 ns in run r31) | r31; r33 |
 | update of one channel | at most 69,632 cycles | 45,308 cycles | bench `workload`, r31 |
-| power at the workload | none | 145.76 mW at the typical corner | r31 |
+| power at the workload | none | 145.76 mW at the typical corner; revision B 147.10 mW | r31; r33 |
 | outline | 3:2, at most 5,800,000 um2 | 2,932.80 x 1,954.26 um, 5,731,454 um2 | r31 |
-| utilization | 52% (51.5% to 52.5% routed) | 52.29% routed; 49.52% placed, within 49.0% to 52.5%; revision B 52.8% | r31; r32 |
+| utilization | 52% (51.5% to 52.5% routed) | 52.29% routed; 49.52% placed, within 49.0% to 52.5%; revision B 52.76% | r31; r33 |
 | macros | 15, apart | 15, sign-off's macro check passes | r31 |
 | `clk` insertion delay, skew | 3.0 ns, 0.6 ns | 2.702 ns, 0.352 ns | r31, scripts/check_clocks.tcl |
 | `bf_clk` insertion delay, skew | 3.0 ns, 0.6 ns | 0.688 ns, 0.039 ns | r31, scripts/check_clocks.tcl |
 | memory clock lead | 0.3 ns, within 0.15 ns | 0.214 to 0.395 ns ahead of the register mean | r31, scripts/check_clocks.tcl |
-| clock-pin slew at typical | 150 ps | 58.4 ps by sign-off, 60.4 ps by the own check | r31 |
-| port register skew | 0.5 ns | 0.076 ns | r31 |
+| clock-pin slew at typical | 150 ps | 58.4 ps by sign-off, 60.4 ps by the own check; revision B 56.8 ps by sign-off | r31; r33 |
+| port register skew | 0.5 ns | 0.076 ns; revision B 0.077 ns | r31; r33 |
 | hold buffers | under 10% of cell area | 781 cells, 0.81% of cell area | r31 |
-| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in revision A; revision B 3 pins over, worst 0.937 ns | r31; r32 |
-| capacitance | Liberty's limits | no pin over in either revision | r31; r32 |
-| port buffers | one at each switching port | every port buffered in both revisions | r31; r32 |
-| static IR drop | 3% per rail | 0.205% (2.45 mV) | r31 |
-| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass; revision B antennas pass | r31; r32 |
-| DRC by the kit's decks | clean | no marker from the main rules; extra rules and density not run | r31 |
-| revision B change budget | 3% cells added, 2% moved | 1.31% of cell area added (1,081 cells), 0.56% of cells moved, 1,148 resized | r32, scripts/check_revb.py |
-| gate simulation | every run from 3 random starts and all ones | 14 of 14 items | r31 |
-| equivalence of layout and synthesis | equal | passes in both revisions | r31; r32 |
-| RTL against netlist | equal | passes | r31 |
-| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20 | r31; runs/mutants.rst |
+| maximum transition | 1.2 ns (0.8 ns in revision B) | every pin within its limit in both revisions, memory inputs within their own 0.5952 ns (revision B of run r32: 3 pins over, 0.937 ns) | r31; r33 |
+| capacitance | Liberty's limits | no pin over in either revision | r31; r33 |
+| port buffers | one at each switching port | every port buffered in both revisions | r31; r33 |
+| static IR drop | 3% per rail | 0.205% (2.45 mV); revision B 0.205% (2.46 mV) | r31; r33 |
+| routing, LVS, antennas | no violation | 0 router violations, LVS and antennas pass in both revisions | r31; r33 |
+| DRC by the kit's decks | clean | no marker from the main rules in either revision; extra rules and density not run | r31; r33 |
+| revision B change budget | 3% cells added, 2% moved | 1.31% of cell area added (1,082 cells), 0.56% of cells moved, 1,148 resized | r33, scripts/check_revb.py |
+| gate simulation | every run from 3 random starts and all ones | 14 of 14 items in both revisions | r31; r33 |
+| equivalence of layout and synthesis | equal | passes in both revisions | r31; r33 |
+| RTL against netlist | equal | passes in both revisions | r31; r33 |
+| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20; the same in revision B; survivor 33 not yet explained | r31; r33; runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r31 |
 
-Where a row gives no figure for revision B, run r32's sign-off of revision B had not reached
-that check when this table was written (runs/signoff_r31.rst).
+Where a row gives no figure for revision B, it is revision A's alone.
 
 Run records are in [runs/](runs/runs.rst). The specification starts at
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
@@ -126,7 +132,7 @@ utilization and the outline, hold-buffer area, and revision B's change budget.
 `scripts/check_clocks.tcl` also reports clock-pin slew at the typical corner, which sign-off's
 `clocks` check judges as well.
 
-Sign-off's `rtl` check passes in both revisions of runs r21, r27 and r30 and in revision A of run r31, after the RTL
+Sign-off's `rtl` check passes in both revisions of runs r21, r27 and r30, in revision A of run r31 and in revision B of run r33, after the RTL
 wrote every needless register copy once and synthesis kept the copies that split a fanout under their own names
 (runs/s9_register_copies.rst). The lockstep
 check, `make check-lockstep` (scripts/check_lockstep.sh), stays in CI as well. It runs every
@@ -136,20 +142,11 @@ without the scan outputs.
 
 ## Open items
 
-- Revision B of the head of main is not signed off (`signoff/pending`). In run r32 one hold
-  buffer that its last repair inserted (`u_proj/hold38011`, `sg13g2_dlygate4sd3_1`) stands
-  163 um from the flop that it feeds, and its net, routed 675 um long among the other nets'
-  kept wires, reaches 0.937 ns at the slow corner against revision B's 0.8 ns (0.26 ns on the
-  placement estimate). Nothing checks the last repair's routed nets on the extraction again.
-  A pass that strengthens or splits the hold buffers' nets on the extraction of the last
-  repair's routing would cover it. It was not run. Run r31, with a 10 ps margin, missed
-  hold by 12.8 ps at `u_proj/u_ram_p0`'s `A_ADDR[6]` instead, where the repair's estimate
-  read about 40 ps more slack than the extraction.
-- Revision B's last repair and views ran by hand in run r32, so no single invocation of
-  `make signoff` has given both verdicts for the head of main. Run r31 was one from an
-  empty build folder, and it took 3 h 35 min to both revisions' layouts and views, with
-  revision A's verdict inside that time. At commit 099d617 make runs the same stages as run r32, but that was not
-  run.
+- Revision B's last repair and the stages after it ran by hand in runs r32 and r33, so no
+  single invocation of `make signoff` has given both verdicts for release 1.3. Run r31 was
+  one from an empty build folder, and it took 3 h 35 min to both revisions' layouts and
+  views, with revision A's verdict inside that time. At commit 8117c5e make runs the stages
+  that runs r32 and r33 ran, but a run from an empty folder at that commit was not made.
 - The flow's timer and sign-off's differ in hold at the fast corner by about 17 to 20 ps:
   revision A +0.015 ns in the flow against +0.032 ns at sign-off in run r31, revision B
   -0.030 against -0.013 ns in run r31, and a scan shift path 20 ps apart in trace t2
@@ -167,7 +164,7 @@ without the scan outputs.
   they missed by 0.424 ns at global route until the routed ECO's driver strengthening
   cleared them.
 - The control-logic mutant that holds `queue_pop` at 1 in `jacobi_ctrl.sv` survives in runs
-  r24, r29, r30 and r31 and was set aside in runs r26 and r27, so the control figure is 17 or 18
+  r24, r29, r30, r31 and r33 and was set aside in runs r26 and r27, so the control figure is 17 or 18
   of 20 from run to run with the same RTL and bench; its analysis sits at the edge of
   sign-off's proof (runs/mutants.rst). The bar is 70%.
 - DRC ran without the kit's extra rules (as at a release) and without density, and the block
@@ -178,6 +175,9 @@ without the scan outputs.
   doc/integration.rst).
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
+- Survivor 33 of run r31's mutant draw, which holds `pivot_phase[1]` at 1 in the Jacobi
+  control's `feed_pair` logic, is new with the draw over the changed read port. It has not
+  been analysed and no test covers it yet (runs/mutants.rst).
 - The testbench's core reset check accepts 0 or the old word for any read sampled from 4.5
   `bf_clk` periods before `rst_n` falls to 1.5 after, which is looser than the interface's
   rule (a read sampled before the fall returns its word). The read port bench
