@@ -480,9 +480,8 @@ two-stage synchronizer in each domain. Bring the block up as follows:
 
 #. Hold ``rst_n`` and ``bf_rst_n`` low and ``scan_en`` and ``test_mode`` at 0, and start
    ``clk`` and ``bf_clk``.
-#. Keep ``rst_n`` low for at least 8 ``clk`` cycles and 4 ``bf_clk`` cycles, and
-   ``bf_rst_n`` low for at least 4 ``bf_clk`` cycles and 4 ``clk`` cycles. At the nominal
-   periods 8 ``clk`` cycles (58.8 ns) cover all four.
+#. Keep ``rst_n`` and ``bf_rst_n`` low for at least their minimum lengths in the interface
+   document (Resets, Minimum lengths), which 58.8 ns covers at the nominal periods.
 #. Release both resets with the input timing of their domain. The ingress accepts its first
    word at the third rising edge of ``clk`` after ``rst_n`` rises, and the read port its
    first read at the third rising edge of ``bf_clk`` after ``bf_rst_n`` rises. A release
