@@ -52,11 +52,11 @@ set_output_delay {*}$beamformer_side -min 0.0 [get_ports {scan_out[7]}]
 set_max_delay 3.0 -from [get_ports {rst_n bf_rst_n}] -ignore_clock_latency
 set_false_path -hold -from [get_ports {rst_n bf_rst_n}]
 
-# The publish levels (pub_valid, pub_sel) cross to bf_clk through two-stage synchronizers, and one bit changes per event.
+# The publish levels (pub_valid, pub_sel, pub_live) cross to bf_clk through two-stage synchronizers, and one bit changes per event.
 # Bound every core-to-beamformer path to half a period, so each change reaches its first stage within one edge.
 set_max_delay 4.0 -from [get_clocks clk] -to [get_clocks bf_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks clk] -to [get_clocks bf_clk]
 
-# The acknowledge levels (ack_sel) return to clk through a two-stage synchronizer, with the same bound for the same reason.
+# The acknowledge levels (ack_sel, clear_ack) return to clk through two-stage synchronizers, with the same bound for the same reason.
 set_max_delay 4.0 -from [get_clocks bf_clk] -to [get_clocks clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks bf_clk] -to [get_clocks clk]

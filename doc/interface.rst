@@ -438,14 +438,16 @@ Publishing
 
 The core publishes each channel through a valid bit and a select bit, and exactly one of
 them changes per event. The first update after a core reset writes buffer 0 and raises
-the valid bit. Each later update writes the other buffer and flips the select, but only
+the valid bit, but only once the read side has shown that it has cleared after the reset
+(see Core reset at the read port). A first update that is due before then, for example
+because ``bf_clk`` has been stopped since the reset, is dropped. Each later update writes the other buffer and flips the select, but only
 if the beamformer has acknowledged the previous flip, which it does by applying it at a
 word 0 read. A later update is published when the beamformer's applied select equals the
 published select, which holds after a core reset, once the read side has cleared (see
 Resets), until the first flip, and afterwards once a word 0 read has applied the previous
 flip. If the acknowledgement is missing when the write is due, for example because
-``bf_clk`` is stopped or no word 0 was read, the update's weights are dropped. The update
-is then counted in ``DROPPED_UPDATES`` and its status carries ``DROPPED``.
+``bf_clk`` is stopped or no word 0 was read, the update's weights are dropped. A dropped
+update of either kind writes no buffer. It is counted in ``DROPPED_UPDATES`` and its status carries ``DROPPED``.
 
 To see an update reliably, the beamformer must read word 0 of each channel at least once
 between two of its updates. Reading all 256 words in a loop does that.
@@ -516,6 +518,16 @@ output buffers sees the assertion between edges, so ``bf_rd_data`` changes only 
 ``u_rst_core_bf`` holds the assertion until ``bf_clk`` runs, so with ``bf_clk`` stopped
 the first edge after it runs again counts as the first edge after the fall.
 
+The core does not publish until the read side has cleared. From its reset the core holds
+``pub_live`` low, and the read side, which receives it through a two-stage synchronizer,
+keeps its publish state cleared while the level is low and raises ``clear_ack`` at the
+edge where the clear acts. The core raises ``pub_live`` once ``clear_ack`` has crossed to
+``clk``, and publishes a first update only after ``clear_ack`` has fallen again. This
+takes at most 8 ``bf_clk`` cycles and 10 ``clk`` cycles, counted from the end of the core
+reset, or from the restart of ``bf_clk`` if it was stopped. Until then no buffer is written, so a read in
+flight across the reset, also one whose data waits for a stopped ``bf_clk``, returns its
+own word or 0 and never a word written after ``rst_n`` fell.
+
 First accepted cycle
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -552,8 +564,9 @@ cycles of the receiving clock for each crossing that a reset drives.
    * - ``rst_n``
      - In the core, ``u_rst_core`` and the acknowledgement synchronizer behind it form two
        chains in series. The read side needs no ``bf_clk`` cycles, because
-       ``u_rst_core_bf`` holds the assertion and the read side stays cleared until the
-       cleared valid and select bits have crossed.
+       ``u_rst_core_bf`` holds the assertion, the read side stays cleared until the
+       cleared valid and select bits have crossed, and the core publishes nothing until
+       ``clear_ack`` has returned.
      - 2 x 4 = 8 ``clk`` cycles
 
 While ``bf_clk`` is stopped a core reset needs only its 8 ``clk`` cycles, and the read side

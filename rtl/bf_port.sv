@@ -12,6 +12,8 @@ module bf_port (
   input  logic [3:0]  pub_valid,
   input  logic [3:0]  pub_sel,
   output logic [3:0]  ack_sel,
+  input  logic        pub_live,
+  output logic        clear_ack,
 
   output logic        bf_ram_men,
   output logic        bf_ram_sel,
@@ -36,6 +38,33 @@ module bf_port (
     .d     (core_rst_bf_n),
     .q     (core_clear_n)
   );
+
+  // Answer the core's clear request
+  // The core holds pub_live low from its reset until this side has cleared, and publishes
+  // nothing meanwhile. The publish state stays cleared while the synchronized level is low, and
+  // clear_ack rises at the edge where the clear acts, so the core learns that no read from
+  // before its reset can reach a buffer any more. No reset clears the stages, as above.
+  logic live_q;
+  logic clear;
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_live (
+    .clk   (bf_clk),
+    .rst_n (1'b1),
+    .d     (pub_live),
+    .q     (live_q)
+  );
+
+  assign clear = !core_clear_n || !live_q;
+
+  always_ff @(posedge bf_clk or negedge bf_rst_n) begin
+    if (!bf_rst_n) begin
+      clear_ack <= 1'b0;
+    end else begin
+      clear_ack <= !live_q;
+    end
+  end
 
   // Register the port
   logic       read_en;
@@ -85,7 +114,7 @@ module bf_port (
     if (!bf_rst_n) begin
       applied_valid <= 4'd0;
       applied_sel   <= 4'd0;
-    end else if (!core_clear_n) begin
+    end else if (clear) begin
       applied_valid <= 4'd0;
       applied_sel   <= 4'd0;
     end else if (read_en && read_word0) begin
@@ -129,7 +158,7 @@ module bf_port (
     if (!bf_rst_n) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
-    end else if (!core_clear_n) begin
+    end else if (clear) begin
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin

@@ -147,6 +147,8 @@ module rfi_engine #(
   logic [3:0]   pub_valid;
   logic [3:0]   pub_sel;
   logic [3:0]   ack_sel;
+  logic         pub_live;
+  logic         clear_ack;
   logic         bf_ram_men;
   logic         bf_ram_sel;
   logic [7:0]   bf_ram_addr;
@@ -335,6 +337,8 @@ module rfi_engine #(
     .pub_valid       (pub_valid),
     .pub_sel         (pub_sel),
     .ack_sel         (ack_sel),
+    .pub_live        (pub_live),
+    .clear_ack       (clear_ack),
     .bf_ram_men      (bf_ram_men),
     .bf_ram_sel      (bf_ram_sel),
     .bf_ram_addr     (bf_ram_addr),
@@ -358,6 +362,8 @@ module rfi_engine #(
     .pub_valid     (pub_valid),
     .pub_sel       (pub_sel),
     .ack_sel       (ack_sel),
+    .pub_live      (pub_live),
+    .clear_ack     (clear_ack),
     .bf_ram_men    (bf_ram_men),
     .bf_ram_sel    (bf_ram_sel),
     .bf_ram_addr   (bf_ram_addr),

@@ -42,6 +42,8 @@ module weight_proj #(
   output logic [3:0]              pub_valid,
   output logic [3:0]              pub_sel,
   input  logic [3:0]              ack_sel,
+  output logic                    pub_live,
+  input  logic                    clear_ack,
 
   input  logic                    bf_ram_men,
   input  logic                    bf_ram_sel,
@@ -100,6 +102,33 @@ module weight_proj #(
     .q     (ack_sync)
   );
 
+  // Wait for the read side to clear after a core reset
+  // pub_live stays low from the reset until the read side has cleared its publish state and
+  // its reads in flight, which it shows by raising clear_ack. A first update is published only
+  // once pub_live is high and clear_ack has fallen again, so that no read from before the reset
+  // can reach the buffer that the update writes.
+  logic clear_ack_sync;
+  logic read_cleared;
+
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_clear (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (clear_ack),
+    .q     (clear_ack_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pub_live <= 1'b0;
+    end else if (clear_ack_sync) begin
+      pub_live <= 1'b1;
+    end
+  end
+
+  assign read_cleared = pub_live && !clear_ack_sync;
+
   // Track the written flags
   logic [15:0] written;
 
@@ -124,9 +153,11 @@ module weight_proj #(
   logic       overlap_q;
   logic       start_first;
   logic       start_acked;
+  logic       start_drop;
 
   assign start_first = !pub_valid[proj_chan];
   assign start_acked = (ack_sync[proj_chan] == pub_sel[proj_chan]);
+  assign start_drop  = start_first ? !read_cleared : !start_acked;
 
   // Count the fetches
   logic [1:0] fetch_beam;
@@ -159,7 +190,7 @@ module weight_proj #(
       beam_zero <= ~written[4*proj_chan +: 4];
       target    <= start_first ? pub_sel[proj_chan] : !pub_sel[proj_chan];
       first_q   <= start_first;
-      dropped_q <= !start_first && !start_acked;
+      dropped_q <= start_drop;
     end
   end
 
@@ -600,7 +631,7 @@ module weight_proj #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_updates <= 16'd0;
-    end else if (state == IDLE && proj_done && !start_first && !start_acked && dropped_updates != 16'hFFFF) begin
+    end else if (state == IDLE && proj_done && start_drop && dropped_updates != 16'hFFFF) begin
       dropped_updates <= dropped_updates + 16'd1;
     end
   end
@@ -612,7 +643,7 @@ module weight_proj #(
     end else begin
       case (state)
         IDLE: begin
-          if (proj_done && !start_first && !start_acked) begin
+          if (proj_done && start_drop) begin
             state <= REPORT;
           end else if (proj_done) begin
             state <= RUN;

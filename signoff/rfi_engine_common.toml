@@ -20,8 +20,8 @@ workload = "test=workload"
 # Cross-domain signals between the core and the beamformer read side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bfport.ack_sel", "u_wproj.pub_sel", "u_wproj.pub_valid"]
-reason = "publish valid and bank selects go to bf_clk, and the applied selects come back to clk, each through a two-stage sync_2ff; the published bank is not written while a select is in flight"
+from = ["u_bfport.ack_sel", "u_bfport.clear_ack", "u_wproj.pub_sel", "u_wproj.pub_valid", "u_wproj.pub_live"]
+reason = "publish valid, bank selects and the live level go to bf_clk, and the applied selects and the clear acknowledge come back to clk, each through a two-stage sync_2ff; the published bank is not written while a select is in flight, and no bank is written until the clear acknowledge has returned"
 
 [[crossing]]
 scheme = "reset"
