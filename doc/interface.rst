@@ -525,8 +525,8 @@ edge where the clear acts. The core raises ``pub_live`` once ``clear_ack`` has c
 ``clk``, and publishes a first update only after ``clear_ack`` has fallen again. This
 takes at most 8 ``bf_clk`` cycles and 10 ``clk`` cycles, counted from the end of the core
 reset, or from the restart of ``bf_clk`` if it was stopped. Until then no buffer is written, so a read in
-flight across the reset, also one whose data waits for a stopped ``bf_clk``, returns its
-own word or 0 and never a word written after ``rst_n`` fell.
+flight across the reset, also one whose data waits for a stopped ``bf_clk``, never returns
+a word written after ``rst_n`` fell.
 
 First accepted cycle
 ~~~~~~~~~~~~~~~~~~~~

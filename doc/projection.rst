@@ -278,8 +278,14 @@ beamformer domain (``core_rst_bf_n``) passes through a second two-stage synchron
 (``u_sync_core_rst``) and clears the applied state and the valid bits of reads in flight at
 a ``bf_clk`` edge, so that nothing which stays out of reset, ``bf_rd_data`` and port B of
 the output buffers included, sees it between edges. The publish synchronizers follow the
-core's cleared bits meanwhile. The interface document gives the reads that result, under
-Core reset at the read port. After a beamformer reset alone, the first word 0 read of each channel applies the
+core's cleared bits meanwhile. The same clear holds while ``pub_live`` from the core,
+received through ``u_sync_live``, is low, and ``clear_ack`` rises at the edge where it
+acts. ``u_wproj`` holds ``pub_live`` low from its reset, raises it when ``clear_ack``
+arrives through ``u_sync_clear``, and drops every first update until ``clear_ack`` has
+fallen again. With ``bf_clk`` stopped, reads sampled before the reset still reach the
+buffer they applied at the first edges after the restart, and that buffer is then not
+being written. The interface document gives the reads that result, under Core reset at
+the read port. After a beamformer reset alone, the first word 0 read of each channel applies the
 pending state. ``ack_sel`` falls
 to 0 meanwhile, so the next update of a channel whose select is 1 is dropped unless a word
 0 read comes first.

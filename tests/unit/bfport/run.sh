@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_bfport
+build=$root/${BF_PORT_BUILD:-build/unit_bfport}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 port_rtl=${BF_PORT_RTL:-rtl/bf_port.sv}
 cd "$root"
@@ -23,10 +23,16 @@ cat > "$build/kit_models.vlt" <<'EOF'
 lint_off -file "*/sg13g2_sram/verilog/*"
 EOF
 
-echo "run: building the bench with $port_rtl"
+# Let the core model ignore the read side's clear, to see the stopped-clock trials fail
+defines=(+define+FUNCTIONAL)
+if [ "${IGNORE_HANDSHAKE:-0}" != 0 ]; then
+  defines+=(+define+IGNORE_HANDSHAKE)
+fi
+
+echo "run: building the bench with $port_rtl in $build (${defines[*]})"
 start=$(date +%s)
 if ! verilator --binary --timing --no-sched-zero-delay -j 2 --timescale 1ps/1ps \
-    --top-module tb_bfport -Mdir "$build/obj" -o tb_bfport +define+FUNCTIONAL \
+    --top-module tb_bfport -Mdir "$build/obj" -o tb_bfport "${defines[@]}" \
     "$build/kit_models.vlt" tests/unit/bfport/tb_bfport.sv \
     "$port_rtl" rtl/reset_sync.sv rtl/sync_2ff.sv rtl/sram_2p_256x32.sv \
     "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
