@@ -8,7 +8,8 @@ to 14 come from a second reading of the plan, rows 15 and 16 from the first impl
 review of the outline and the clock distribution after the first full pass, rows 20 and
 21 from the closure runs' worst paths, rows 22 to 26 from the routed ECO's misses in runs
 r18 and r19, rows 27 and 28 from the slew misses of runs r20 to r22, row 29 from those
-of runs r22 to r26, and row 30 from trace t1 of revision B's clock arrivals.
+of runs r22 to r26, row 30 from trace t1 of revision B's clock arrivals, and rows 31 and
+32 from cases of a core reset at the read port.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ of runs r22 to r26, and row 30 from trace t1 of revision B's clock arrivals.
        valid alone, later updates flip the select alone, ``u_bfport`` acknowledges each
        flip, and an update that finds its previous flip unacknowledged is dropped and
        reported. A core reset clears the beamformer side through ``u_rst_core_bf``, at a
-       ``bf_clk`` edge (row 31).
+       ``bf_clk`` edge (row 31), and the core publishes nothing until that clear has acted
+       (row 32).
      - ``workload`` (first update after reset), ``reset`` (core reset alone in mid-read),
        ``bf_stop`` (``bf_clk`` stopped across two updates). Crossings check at sign-off.
    * - 2
@@ -304,8 +306,32 @@ of runs r22 to r26, and row 30 from trace t1 of revision B's clock arrivals.
      - ``u_bfport`` passes ``core_rst_bf_n`` through a second two-stage synchronizer and
        clears the applied state and the read valid bits at a ``bf_clk`` edge, and no reset
        clears the publish synchronizers. The interface document gives the reads that result
-       (Core reset at the read port). The only other path of a reset into the other domain,
-       ``ack_sel`` under a beamformer reset, ends at the first stage of ``u_sync_ack``.
+       (Core reset at the read port). The other paths of a reset into the other domain,
+       ``ack_sel`` and ``clear_ack`` under a beamformer reset and ``pub_live`` under a core
+       reset, end at the first stages of ``u_sync_ack``, ``u_sync_clear`` and
+       ``u_sync_live``.
      - The read port unit bench (``tests/unit/bfport``): ``rst_n`` at random offsets from
        ``bf_clk`` during reads, the 50 ps case and ``bf_clk`` stopped, with a monitor that
        fails on any change between edges. It fails on the previous read port.
+   * - 32
+     - With ``bf_clk`` stopped after a read of word 63 of channel 0, ``rst_n`` falls and
+       rises, and the first update after the reset is written into buffer 0 and published
+       before ``bf_clk`` runs again. The read side's retimed clear acts only at the third
+       edge after the restart, so the read in flight and the reads of the first edges used
+       the applied state from before the reset: port B read buffer 0 during the core's
+       write, and the read in flight returned word 63 of the new update.
+     - serious
+     - ``u_wproj`` holds ``pub_live`` low from its reset and drops every first update until
+       ``u_bfport`` has shown, by raising and lowering ``clear_ack``, that its clear has acted
+       and its reads from before the reset have left. The interface document states the rule
+       (Publishing, Core reset at the read port). ``pub_live`` and ``clear_ack`` cross
+       through ``u_sync_live`` and ``u_sync_clear``, so the core reset still reaches no
+       ``bf_clk`` register between edges. If ``bf_clk`` stops within one edge of the
+       acknowledgement's fall and a core reset comes and goes while it is stopped, the core
+       takes the old acknowledgement as its answer. This is safe by reasoning, because nothing
+       can have been published since the previous clear, and it was not simulated.
+     - ``reset_stop`` (eight cases: reads of 0x3F and 0x00 in flight, ``bf_clk`` restarted
+       before, during and after the time of the first update's write), which fails on the
+       previous design with a word of the new update and with port B reading buffer 0 during
+       its write. The read port unit bench's stopped-clock trials, with a core model that
+       follows the handshake, and a variant model that ignores it, which fails.

@@ -16,6 +16,7 @@ runs=(
   "+test=length"
   "+test=weights"
   "+test=stream"
+  "+test=reset_stop"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

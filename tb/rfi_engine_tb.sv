@@ -341,6 +341,7 @@ module rfi_engine_tb;
 
   status_t status_queue [4][$];
   read_t   read_queue [$];
+  int      register_read [256];
   int      bad_queue [$];
   int      lost_state;
   bit      read_lossy;
@@ -411,6 +412,25 @@ module rfi_engine_tb;
   int  align_chan;
   int  hold_chan;
   int  hold_word;
+
+  // Park the reads and follow channel 0
+  bit          park_on;
+  logic [7:0]  park_addr;
+  bit          stop_checking;
+  longint      stop_edge;
+  logic [31:0] held_words [64];
+  logic [31:0] applied_words [64];
+  bit          applied_zero;
+  logic [31:0] next_words [64];
+  bit          next_on;
+  logic [31:0] late_words [64];
+  bit          late_on;
+  bit          late_dropped;
+  logic [31:0] record_words [64];
+  int          record_fill;
+  real         apply_time;
+  int          zero_reads;
+  int          stop_failures;
 
   // Queue ingress words and build vectors
   typedef struct {
@@ -959,6 +979,7 @@ module rfi_engine_tb;
       end
       lost_count++;
     end
+    register_read[addr] = value;
     checks++;
     if (request.value[16] == 1'b0 && value != request.value[15:0] && value != request.other[15:0])
       fail($sformatf("register 0x%02h read 0x%04h, spec value 0x%04h", addr, value, request.value[15:0]));
@@ -1473,7 +1494,10 @@ module rfi_engine_tb;
       last_read_data = bf_rd_data;
     end else begin
       slot = (bf_count - 3) & 15;
-      if (bf_count >= 3 && hist_en[slot]) begin
+      if (bf_count >= 3 && hist_en[slot] && stop_checking) begin
+        check_stop_read(hist_addr[slot], bf_rd_data, bf_count - 3, hist_time[slot]);
+        hist_en[slot] = 1'b0;
+      end else if (bf_count >= 3 && hist_en[slot]) begin
         handle_read(hist_addr[slot], bf_rd_data, hist_time[slot]);
         hist_en[slot] = 1'b0;
       end else if (bf_rd_data != last_read_data) begin
@@ -1532,6 +1556,11 @@ module rfi_engine_tb;
     addr = random32() & 255;
     if (read_mode == READ_OFF || read_hold)
       return;
+    if (park_on) begin
+      enable = 1'b1;
+      addr = park_addr;
+      return;
+    end
     if (read_restart) begin
       enable = 1'b1;
       addr = 8'h00;
@@ -1954,6 +1983,20 @@ module rfi_engine_tb;
     read_gap_pct = 0;
     hold_chan = -1;
     hold_word = -1;
+    park_on = 1'b0;
+    park_addr = 8'h00;
+    stop_checking = 1'b0;
+    stop_edge = -1;
+    applied_zero = 1'b1;
+    next_on = 1'b0;
+    late_on = 1'b0;
+    late_dropped = 1'b0;
+    record_fill = -1;
+    apply_time = 0.0;
+    zero_reads = 0;
+    stop_failures = 0;
+    for (int addr = 0; addr < 256; addr++)
+      register_read[addr] = -1;
     update_cycles_max = 0;
     update_cycles_count = 0;
     clk_count = 0;
@@ -2035,6 +2078,7 @@ module rfi_engine_tb;
       "longest": run_longest();
       "weights": run_weights();
       "stream": run_stream();
+      "reset_stop": run_reset_stop();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

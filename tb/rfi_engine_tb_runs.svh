@@ -469,3 +469,300 @@
     read_registers(8'h18, 8'h1F);
     wait_reads_answered();
   endtask
+
+  // Pick a case word of channel 0
+  function automatic logic [31:0] case_word(input int table_index, input int w);
+    return case_expect[table_index * 256 + beam_source[0][w / 16] * 16 + w % 16];
+  endfunction
+
+  function automatic string word_origin(input int w, input logic [31:0] data);
+    if (data == 32'd0)
+      return "0";
+    if (late_on && data == late_words[w])
+      return "a word of the first update after the reset";
+    if (next_on && data == next_words[w])
+      return "a word of the next update";
+    if (data == held_words[w])
+      return "its own word from before the reset";
+    return "a word of no known buffer";
+  endfunction
+
+  task automatic stop_fail(input string text);
+    stop_failures++;
+    if (stop_failures <= 4)
+      fail(text);
+    else
+      failures++;
+  endtask
+
+  // Judge a read of the reset_stop run
+  task automatic check_stop_read(input logic [7:0] addr, input logic [31:0] data, input longint edge_index,
+                                 input real sample_time);
+    int w;
+    int v;
+    longint offset;
+    logic [31:0] want;
+    w = int'(addr[5:0]);
+    reads_checked++;
+    if (addr[7:6] != 2'd0) begin
+      stop_fail($sformatf("read of 0x%02h outside channel 0", addr));
+      return;
+    end
+
+    // Check the reads across the stop
+    offset = edge_index - stop_edge;
+    if (stop_edge >= 0 && offset >= -2 && offset <= 1) begin
+      checks++;
+      note($sformatf("read of 0x%02h sampled at edge k%s returned 0x%08h, %s", addr,
+                     offset > 0 ? $sformatf("+%0d", offset) : offset < 0 ? $sformatf("%0d", offset) : "",
+                     data, word_origin(w, data)));
+      // Reads sampled before rst_n falls return their word, and the first edge after the restart may give 0
+      if (offset <= 0 && data != held_words[w])
+        stop_fail($sformatf("read of 0x%02h sampled before the core reset returned 0x%08h, %s, not its own word 0x%08h",
+                            addr, data, word_origin(w, data), held_words[w]));
+      if (offset > 0 && data != 32'd0 && data != held_words[w])
+        stop_fail($sformatf("read of 0x%02h at the first edge after the restart returned 0x%08h, %s, not its own word 0x%08h or 0",
+                            addr, data, word_origin(w, data), held_words[w]));
+      return;
+    end
+
+    // Apply a new buffer at word 0
+    if (w == 0 && next_on && data == next_words[0] && (applied_zero || data != applied_words[0])) begin
+      applied_words = next_words;
+      applied_zero = 1'b0;
+      next_on = 1'b0;
+      apply_time = sample_time;
+      record_fill = 0;
+      if (pending[0].size() > 0) begin
+        v = pending[0].pop_front();
+        ver_seen[v] = 1'b1;
+      end
+      note($sformatf("ch0 word 0 read applied the new buffer after %0d reads of 0", zero_reads));
+    end else if (w == 0 && late_on && late_dropped && data == late_words[0] &&
+                 (applied_zero || data != applied_words[0])) begin
+      stop_fail("ch0 word 0 read applied the first update after the reset, which was due before the read side cleared");
+
+      // Follow the design from here, so that the later update is still judged
+      applied_words = late_words;
+      applied_zero = 1'b0;
+      late_on = 1'b0;
+      record_fill = -1;
+    end
+
+    want = applied_zero ? 32'd0 : applied_words[w];
+    if (data != want) begin
+      if (applied_zero)
+        stop_fail($sformatf("ch0 word %0d read 0x%08h, %s, before the next update was published and applied",
+                            w, data, word_origin(w, data)));
+      else
+        stop_fail($sformatf("ch0 word %0d read 0x%08h, %s, the applied buffer holds 0x%08h",
+                            w, data, word_origin(w, data), want));
+    end else if (applied_zero) begin
+      zero_reads++;
+    end
+
+    // Record the applied buffer
+    if (!applied_zero && record_fill >= 0 && record_fill == w && record_fill < 64) begin
+      record_words[w] = data;
+      record_fill++;
+    end
+  endtask
+
+  // Wait for a whole applied pass
+  task automatic wait_record(input real status_time);
+    real limit;
+    limit = $realtime + 4000.0 * bf_period;
+    while (record_fill < 64 && $realtime < limit)
+      @(bf_tick);
+    checks++;
+    if (record_fill < 64) begin
+      fail("ch0 next update was never applied and read as a whole pass");
+      return;
+    end
+    note($sformatf("ch0 buffer applied %0.0f cycles after its status and recorded from one pass, word 0 0x%08h, word 63 0x%08h",
+                   (apply_time - status_time) / clk_period, record_words[0], record_words[63]));
+    if (apply_time < status_time - 16.0 * clk_period)
+      fail($sformatf("ch0 buffer applied %0.0f cycles before its status said it was published",
+                     (status_time - apply_time) / clk_period));
+  endtask
+
+  task automatic check_update_flags(input string what, input bit dropping);
+    int flags;
+    flags = int'(last_status[0][7:0]);
+    checks++;
+    if (dropping && ((flags & DROPPED) == 0 || (flags & PUBLISHED) != 0))
+      fail($sformatf("ch0 %s status flags 0x%02h, it was due before the read side cleared and must be dropped", what, flags));
+    if (!dropping && ((flags & PUBLISHED) == 0 || (flags & DROPPED) != 0))
+      fail($sformatf("ch0 %s status flags 0x%02h, it must be published", what, flags));
+  endtask
+
+  // Stop bf_clk with reads in flight, reset the core and restart around its first update
+  task automatic stop_and_reset(input int index, input int timing, input logic [7:0] park, input int publish_cycles);
+    int margin;
+    int count;
+    int id;
+    int w;
+    bit dropping;
+    real restart_time;
+    real status_time;
+    real first_status;
+    string when;
+    // Place the restart against the publish of the first update, which its write precedes by about 784 cycles
+    case (timing)
+      0: begin margin = -3000; when = "before its write would start"; end
+      1: begin margin = -400;  when = "while it would be written"; end
+      default: begin margin = 1000; when = "after it would have been published"; end
+    endcase
+    dropping = (timing != 0);
+    w = int'(park[5:0]);
+    stop_failures = 0;
+    note($sformatf("case %0d: read of 0x%02h in flight, bf_clk restarted %s", index, park, when));
+
+    // Park the reads and stop bf_clk
+    held_words = record_words;
+    park_addr = park;
+    park_on = 1'b1;
+    repeat (5) @(posedge bf_clk);
+    bf_running = 1'b0;
+    #(bf_period / 4.0);
+    stop_edge = bf_count;
+    note($sformatf("bf_clk stopped after edge k, reads of 0x%02h sampled at edges k-2 to k wait for the restart", park));
+
+    // Reset the core 10.7 us later for 8 cycles
+    #(10700.0);
+    note("core reset, 8 cycles low, bf_rst_n held high");
+    assert_core_reset();
+    release_core_reset(8);
+    count = status_count[0];
+
+    // Configure channel 0 again with its beams rotated
+    for (int b = 0; b < 4; b++)
+      beam_source[0][b] = (b + index) % 4;
+    send_threshold(0, 32'd0);
+    send_nulls(0, 1);
+    send_case_weights(0);
+    for (int word = 0; word < 64; word++) begin
+      late_words[word] = case_word(0, word);
+      next_words[word] = case_word(dropping ? 1 : 0, word);
+    end
+    late_on = 1'b1;
+    late_dropped = dropping;
+    next_on = 1'b1;
+    applied_zero = 1'b1;
+    record_fill = -1;
+    zero_reads = 0;
+    drop_next[0] = dropping;
+    checks++;
+    if (held_words[w] == 32'd0 || held_words[w] == late_words[w])
+      fail($sformatf("case %0d cannot tell: word %0d is 0x%08h before the reset and 0x%08h after it",
+                     index, w, held_words[w], late_words[w]));
+    note($sformatf("channel 0 configured again, beams rotated by %0d, word %0d will be 0x%08h against 0x%08h held",
+                   index, w, late_words[w], held_words[w]));
+
+    // Let the first integration after the reset end with bf_clk stopped
+    while (integ_now[0] < 0)
+      @(core_tick);
+    id = integ_now[0];
+    while (integ_now[0] == id)
+      @(core_tick);
+    note("ch0 first integration after the reset ended with bf_clk stopped");
+    restart_time = integs[id].last_time + real'(publish_cycles + margin) * clk_period;
+    first_status = 0.0;
+    while ($realtime < restart_time) begin
+      if (first_status == 0.0 && status_count[0] > count)
+        first_status = $realtime;
+      @(core_tick);
+    end
+
+    // Restart bf_clk with a pass from word 0
+    park_on = 1'b0;
+    read_active = 1'b1;
+    read_chan = 0;
+    read_word = 1;
+    read_last = 63;
+    bf_rd_en = 1'b1;
+    bf_rd_addr = 8'h00;
+    bf_running = 1'b1;
+    if (first_status > 0.0)
+      note($sformatf("bf_clk restarted, %0d cycles after the last vector word and %0d after the status",
+                     publish_cycles + margin, $rtoi(($realtime - first_status) / clk_period)));
+    else
+      note($sformatf("bf_clk restarted, %0d cycles after the last vector word, no status yet", publish_cycles + margin));
+
+    // Judge the first update after the reset
+    wait_status(0, count + 1);
+    if (first_status == 0.0)
+      first_status = $realtime;
+    status_time = first_status;
+    note($sformatf("ch0 first update after the reset: status %0d cycles after its last vector word",
+                   $rtoi((status_time - integs[id].last_time) / clk_period)));
+    check_update_flags("first update after the reset", dropping);
+    register_read[8'h06] = -1;
+    register_read[8'h1C] = -1;
+    send_read(8'h06);
+    send_read(8'h1C);
+    wait_reads_answered();
+    checks++;
+    if (register_read[8'h06] != (dropping ? 1 : 0))
+      fail($sformatf("DROPPED_UPDATES reads %0d, want %0d", register_read[8'h06], dropping ? 1 : 0));
+    if (register_read[8'h1C] < 0 || ((register_read[8'h1C] & DROPPED) != 0) != dropping)
+      fail($sformatf("LAST_STATUS of ch0 reads 0x%04h, DROPPED must be %0d", register_read[8'h1C], dropping));
+    note($sformatf("DROPPED_UPDATES %0d, LAST_STATUS 0x%04h", register_read[8'h06], register_read[8'h1C]));
+
+    // Read the next published update back with its own weights
+    if (dropping) begin
+      wait_status(0, count + 2);
+      status_time = $realtime;
+      check_update_flags("later update", 1'b0);
+    end
+    wait_record(status_time);
+    if (stop_failures > 4)
+      note($sformatf("%0d more read failures in case %0d not printed", stop_failures - 4, index));
+    note($sformatf("case %0d done with %0d read failures", index, stop_failures));
+  endtask
+
+  // Reset the core while bf_clk is stopped with reads in flight
+  task automatic run_reset_stop();
+    logic [7:0] parks [8];
+    int timings [8];
+    int publish_cycles;
+    int id;
+
+    // Precede every case whose first update is dropped by one whose first update is published. The
+    // read in flight then uses buffer 0, which the first update after the reset writes, even in a
+    // design that publishes both updates of a drop case and leaves buffer 1 applied.
+    parks = '{8'h3F, 8'h3F, 8'h3F, 8'h3F, 8'h00, 8'h00, 8'h00, 8'h00};
+    timings = '{0, 1, 0, 2, 0, 1, 0, 2};
+    watchdog_ns = 34000.0 * FRAME * clk_period;
+    load_case("workload");
+    if (!case_loaded)
+      return;
+    for (int c = 1; c < 4; c++) begin
+      source[c] = SRC_NONE;
+      read_mask[c] = 1'b0;
+    end
+    read_mode = READ_PASSES;
+    stop_checking = 1'b1;
+    for (int word = 0; word < 64; word++)
+      next_words[word] = case_word(0, word);
+    next_on = 1'b1;
+    power_up(1'b0);
+    release_both(16, 8);
+    send_threshold(0, 32'd0);
+    send_nulls(0, 1);
+    send_case_weights(0);
+    note("channel 0 set to 1 null, threshold 0 and four beams, with a vector in every frame");
+
+    // Time the first update
+    while (integ_now[0] < 0)
+      @(core_tick);
+    id = integ_now[0];
+    wait_status(0, 1);
+    check_update_flags("first update", 1'b0);
+    publish_cycles = $rtoi(($realtime - integs[id].last_time) / clk_period);
+    note($sformatf("ch0 first update published %0d cycles after its last vector word", publish_cycles));
+    wait_record($realtime);
+
+    for (int index = 0; index < 8; index++)
+      stop_and_reset(index + 1, timings[index], parks[index], publish_cycles);
+  endtask
