@@ -53,6 +53,7 @@ proc stitch_scan_chains {core_chains} {
   }
 
   # Keep each register that feeds only the next flop's D just ahead of it, so synchronizer stages stay paired
+  # A register that feeds a synchronizer in the other domain stays apart, so that no chain mixes clocks.
   array set follower {}
   array set followed {}
   foreach inst $flops {
@@ -71,7 +72,8 @@ proc stitch_scan_chains {core_chains} {
     }
     set load [lindex $loads 0]
     set next [$load getInst]
-    if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$next getMaster] getName]] && $next ne $inst} {
+    if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$next getMaster] getName]] && $next ne $inst
+        && [clock_root [[$inst findITerm CLK] getNet]] eq [clock_root [[$next findITerm CLK] getNet]]} {
       set follower($inst) $next
       set followed($next) 1
     }
