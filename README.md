@@ -12,44 +12,29 @@ vectors, which the beamformer reads on its own clock. It is built flat in IHP SG
 *Routed layout of revision A, run r31 (commit 2351279): accumulator lanes west, Jacobi engine
 in the middle, projector, weight projection and beamformer port east.*
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the design and flow of commit 8117c5e. **Both revisions are signed off.** Its
-read port clears the publish state at a `bf_clk` edge after a core reset
-(doc/design_review.rst, row 31). Revision B's last repair keeps 60 ps of hold margin and runs
-a second pass on the extraction of its own routing.
+Release 1.4 is the design and flow of commit 2279c99. **It is not signed off.** A core reset
+now makes the core wait for the read port to clear before it publishes a first update, so
+that a read in flight across the reset never returns a word written after it
+(doc/design_review.rst, row 32), and scan stitching keeps every chain in one clock domain.
+Both revisions are being laid out again by run r34, one `RECORD=1 THREADS=8 JOBS=6 make
+signoff` on a clean checkout of commit 2279c99 with an empty build folder, and no verdict of
+that run is recorded here yet.
 
-Run r31 is one `RECORD=1 THREADS=8 JOBS=6 make signoff` on a clean checkout of commit 2351279
-with an empty build folder. It built both revisions from synthesis with their views, signed
-revision A off and passed every own check but revision B's verdict: its revision B missed
-hold by 12.8 ps at one memory's address pins. Two changes to revision B's last repair
-(`flow/eco_fix.tcl`, which no earlier stage reads) followed, each run by hand with the
-Makefile's command lines on a copy of the build folder before it. Run r32 (commit 099d617, a
-60 ps hold margin) passed hold and left one hold buffer's net, routed 675 um long, at
-0.937 ns against the 0.8 ns limit. Run r33 (commit 8117c5e, a second pass on the extraction
-of the first pass's routing) buffered that net. `make handoff-b` built revision B's views,
-and revision B's sign-off ran with `--record` (runs/signoff_r31.rst):
-
-- revision A, run r31: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
-- revision A with the release bars, run r31: `SIGNOFF PASS rfi_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-- revision B, run r33: `SIGNOFF PASS rfi_engine_revb: 30 passed; not applicable: rebuilt, levels, faults, record`
-- the project's own checks in run r31's `scripts/signoff.sh`: 13 passed, and the one failure
-  was revision B's verdict; revision B's change budget and views passed again on run r33's
-  database
-- revision B with the release bars: not run
-
-No single `make signoff` has given both verdicts for release 1.3, because revision B's last
-stages ran by hand (see Open items). The commits after 8117c5e change documents and records
-only.
-
+Release 1.3 (commit 8117c5e, runs r31 to r33, runs/signoff_r31.rst) is not signed off
+either. Revision A passed in run r31 and revision B in run r33, but revision B's last
+stages ran by hand, so no single `make signoff` gave both verdicts, and its read port could
+return, for a read in flight while `bf_clk` was stopped, a word written after a core reset.
 Release 1.2 (commit 2917b48, runs r29 and r30, runs/signoff_r30.rst) signed off both
-revisions of the design before the read port change, release 1.1 (commit fc43f06, run r21)
+revisions of the design before the read port changes, release 1.1 (commit fc43f06, run r21)
 revision A only, and release 1.0 (commit fdf0e0d, run r20) neither.
 
 ## Targets and results
 
 Each figure names the run that gave it, r31 at commit 2351279 for revision A and r33 at
-commit 8117c5e for revision B.
+commit 8117c5e for revision B. Both are runs of release 1.3's design, before the read port's
+clear handshake.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -91,8 +76,8 @@ Run records are in [runs/](runs/runs.rst). The specification starts at
 
     make ci
 
-This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check, the
-read port's core reset bench,
+This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check, every
+bench run built with `--assert` (`reset_stop` included), the read port's core reset bench,
 `signoff run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement with its constraint, macro, supply and floorplan checks, and `signoff run --early`
 on the placed database, the lockstep comparison of the RTL with the synthesized netlist, and
@@ -103,10 +88,10 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | every bench run with Verilator, as sign-off builds them |
+| `make bench` | every bench run with Verilator, as sign-off builds them, and `reset_stop` (a core reset while `bf_clk` is stopped), which is outside sign-off's list |
 | `make bench-assert` | the same runs built with `--assert`, so that the RTL's assertions run (in CI) |
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
-| `make unit` | the unit benches of the stream, read port, Jacobi and projection units; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads, also runs in CI |
+| `make unit` | the unit benches of the stream, read port, Jacobi and projection units; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads and stops `bf_clk` across core resets with a model of the core's clear handshake, also runs in CI |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
 | `make flow` | the flow through routing, the routed ECO, the design-rule ECO, fill and GDS (about 2 hours on 8 threads) |
 | `make congestion` | the global route's congestion map, drawn by the GUI off screen |
@@ -142,11 +127,24 @@ without the scan outputs.
 
 ## Open items
 
-- Revision B's last repair and the stages after it ran by hand in runs r32 and r33, so no
-  single invocation of `make signoff` has given both verdicts for release 1.3. Run r31 was
-  one from an empty build folder, and it took 3 h 35 min to both revisions' layouts and
-  views, with revision A's verdict inside that time. At commit 8117c5e make runs the stages
-  that runs r32 and r33 ran, but a run from an empty folder at that commit was not made.
+- Release 1.4 has no sign-off verdict yet (see Release 1.4). Release 1.3's revision B
+  stages after its last repair ran by hand in runs r32 and r33.
+- The run `reset_stop`, which covers a core reset while `bf_clk` is stopped with reads in
+  flight, runs in `make bench` and in CI but not in sign-off's bench list, because sign-off
+  wants all its runs under 40 s together and this one takes about 18 s. Sign-off's bench,
+  mutant and gate-level checks therefore do not run it. It covers one 10.7 us stop, reads of
+  channel 0 only, `ROT_MULTS` = 6, and restarts of `bf_clk` 3,000 cycles before, 400 cycles
+  before and 1,000 cycles after the first update's publish time, not a restart inside the
+  clear handshake or a release of `rst_n` off the input timing.
+- If `bf_clk` stops within one edge of `clear_ack` falling and a core reset comes and goes
+  while it is stopped, the core takes the old acknowledgement as the read port's answer.
+  Nothing can have been published since the clear that it answered, so this is safe by
+  reasoning. It was not simulated.
+- A first update that falls due before the read port has answered a core reset, for example
+  while `bf_clk` is stopped, is dropped as the interface states, and the channel then reads
+  0 for one more integration. In the read port bench the clear's `pub_live` term is seen
+  only on the internal clear net, because with a core that follows the handshake the
+  retimed core reset clears at the same edges.
 - The flow's timer and sign-off's differ in hold at the fast corner by about 17 to 20 ps:
   revision A +0.015 ns in the flow against +0.032 ns at sign-off in run r31, revision B
   -0.030 against -0.013 ns in run r31, and a scan shift path 20 ps apart in trace t2
