@@ -67,12 +67,18 @@ or ``design.json``. The final run on commit 6dce518 ended:
      - 28 of 30, 93.3%
      - 17 of 20, 85%
      - 30, 33, 92, 99, 102, from a draw over the changed read port
+   * - sign-off's function checks alone, commit 20c673f (the read port's clear handshake)
+     - 28 of 30, 93.3%
+     - 17 of 20, 85%
+     - 27, 30, 92, 99, 102
 
 The read port change of commit 2351279 changed the draw over all modules. Its survivors are
 30 (``ring_left_q``, survivor 30 above) and 33, which holds ``pivot_phase[1]`` at 1 in
 ``pivot_phase == 2'd2`` in the logic of ``u_jacobi.u_ctrl.feed_pair``. Survivor 33 is new
 and has not been analysed, and no test has been added for it. The control-logic draw is the
-same as in run r30.
+same as in run r30. The clear handshake of commit 20c673f changed the draw over all modules
+again, and its survivors are the five analysed above. Mutant 33 of the earlier draw is not
+drawn, so it stays unanalysed.
 
 The bars are 85% and 70%. Three more mutants of the draw over all modules (3, 6 and 9) were
 proved equivalent and replaced in every run. The first measurement set mutant 104 aside by rule

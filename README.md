@@ -174,8 +174,8 @@ without the scan outputs.
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
 - Survivor 33 of run r31's mutant draw, which holds `pivot_phase[1]` at 1 in the Jacobi
-  control's `feed_pair` logic, is new with the draw over the changed read port. It has not
-  been analysed and no test covers it yet (runs/mutants.rst).
+  control's `feed_pair` logic, has not been analysed and no test covers it. The draw over
+  the current RTL does not contain it (runs/mutants.rst).
 - The testbench's core reset check accepts 0 or the old word for any read sampled from 4.5
   `bf_clk` periods before `rst_n` falls to 1.5 after, which is looser than the interface's
   rule (a read sampled before the fall returns its word). The read port bench
