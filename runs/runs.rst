@@ -509,6 +509,18 @@ measured because the run stopped before that stage.
      - 0
      - 0 router violations; ``SIGNOFF PASS rfi_engine_revb``
      - 109,078 cells, 1.31% added
+   * - r34
+     - commit 2279c99 (the read port's clear handshake, scan chains kept in one clock domain),
+       clean checkout, empty build folder, ``RECORD=1 THREADS=8 JOBS=6 make signoff``
+     - revision A from synthesis, its views and its sign-off; revision B to its GDS, stopped
+       while its views were read back
+     - A -0.206 (4) at global route, +0.102 flow's extraction, +0.277 sign-off; B +0.389
+       flow's extraction
+     - 0
+     - A +0.030 fast, flow, +0.041 sign-off; B +0.030 fast, flow (60 ps)
+     - 0
+     - 0 router violations; ``SIGNOFF PASS rfi_engine``
+     - 107,949 cells, 52.3%; B 109,063 cells, 52.7%
 
 Records: ``jacobi_lookahead.rst`` (j1, j2), ``synthesis.rst`` (s1), ``placement.rst`` (p1),
 ``routing.rst`` (r1), ``r2_r3.rst`` (r2, r3 and the ECO trial on r1), ``r4_r6.rst`` (r4 to r6),
@@ -524,5 +536,5 @@ pass of r12's flow), ``p2_outline.rst`` (p2), ``s9_register_copies.rst`` (s2 to 
 (r18, the whole pass of the flow with the clock distribution), ``r19_routed_eco.rst`` (e1,
 r19), ``signoff_r20.rst`` (r20, release 1.0), ``signoff_r21.rst`` (r21, release 1.1,
 and r22, r23), ``signoff_r24.rst`` (r24 to r26), ``signoff_r27.rst`` (r27, r28, t1), ``f1_fill.rst`` (f1),
-``signoff_r29.rst`` (r29, t2), ``signoff_r30.rst`` (r30) and ``signoff_r31.rst`` (r31 to
-r33).
+``signoff_r29.rst`` (r29, t2), ``signoff_r30.rst`` (r30), ``signoff_r31.rst`` (r31 to
+r33) and ``signoff_r34.rst`` (r34).

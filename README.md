@@ -7,9 +7,9 @@ removes up to three of the strongest interferers, and applies it to four beam we
 vectors, which the beamformer reads on its own clock. It is built flat in IHP SG13G2 with a
 136 MHz core clock, fifteen SRAM macros and about 108,000 placed and routed cells.
 
-![Routed layout, run r31](runs/r31_routed_small.png)
+![Routed layout, run r34](runs/r34_routed_small.png)
 
-*Routed layout of revision A, run r31 (commit 2351279): accumulator lanes west, Jacobi engine
+*Routed layout of revision A, run r34 (commit 2279c99): accumulator lanes west, Jacobi engine
 in the middle, projector, weight projection and beamformer port east.*
 
 ## Release 1.4
@@ -18,9 +18,16 @@ Release 1.4 is the design and flow of commit 2279c99. **It is not signed off.** 
 now makes the core wait for the read port to clear before it publishes a first update, so
 that a read in flight across the reset never returns a word written after it
 (doc/design_review.rst, row 32), and scan stitching keeps every chain in one clock domain.
-Both revisions are being laid out again by run r34, one `RECORD=1 THREADS=8 JOBS=6 make
-signoff` on a clean checkout of commit 2279c99 with an empty build folder, and no verdict of
-that run is recorded here yet.
+Run r34 is one `RECORD=1 THREADS=8 JOBS=6 make signoff` on a clean checkout of commit
+2279c99 with an empty build folder (runs/signoff_r34.rst). It laid revision A out from
+synthesis and signed it off:
+
+- revision A, run r34: `SIGNOFF PASS rfi_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
+  setup slack +0.277 ns, hold slack +0.041 ns, 145.12 mW at the typical corner
+- revision B, run r34: no verdict. The run took 2 h 40 min to revision A's GDS against
+  run r31's 1 h 57 min, and it was stopped at 06:30 UTC, after revision B's GDS while its
+  views were read back, before revision B's sign-off and the project's own checks
+- revision A and B with the release bars: not run
 
 Release 1.3 (commit 8117c5e, runs r31 to r33, runs/signoff_r31.rst) is not signed off
 either. Revision A passed in run r31 and revision B in run r33, but revision B's last
@@ -127,8 +134,13 @@ without the scan outputs.
 
 ## Open items
 
-- Release 1.4 has no sign-off verdict yet (see Release 1.4). Release 1.3's revision B
-  stages after its last repair ran by hand in runs r32 and r33.
+- Release 1.4 is not signed off. Run r34 signed revision A off and was stopped in revision
+  B's layout, so revision B, its views and the project's own checks of a whole `make
+  signoff` are still to run at commit 2279c99 or later. By run r34's stage times, a whole
+  run from an empty build folder takes about 6 hours at eight threads (2 h 40 min to revision A's GDS in run
+  r34, then revision B's layout beside revision A's sign-off, then revision B's sign-off of
+  about 70 minutes). Release 1.3's revision B stages after its last repair ran by hand in
+  runs r32 and r33.
 - The run `reset_stop`, which covers a core reset while `bf_clk` is stopped with reads in
   flight, runs in `make bench` and in CI but not in sign-off's bench list, because sign-off
   wants all its runs under 40 s together and this one takes about 18 s. Sign-off's bench,
