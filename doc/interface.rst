@@ -524,9 +524,10 @@ keeps its publish state cleared while the level is low and raises ``clear_ack`` 
 edge where the clear acts. The core raises ``pub_live`` once ``clear_ack`` has crossed to
 ``clk``, and publishes a first update only after ``clear_ack`` has fallen again. This
 takes at most 8 ``bf_clk`` cycles and 10 ``clk`` cycles, counted from the end of the core
-reset, or from the restart of ``bf_clk`` if it was stopped. Until then no buffer is written, so a read in
-flight across the reset, also one whose data waits for a stopped ``bf_clk``, never returns
-a word written after ``rst_n`` fell.
+reset, or, if ``bf_clk`` was stopped or ``bf_rst_n`` was low meanwhile, from the restart
+of ``bf_clk`` or the end of the beamformer reset. Until then no buffer is written, so a
+read in flight across the reset, also one whose data waits for a stopped ``bf_clk``, never
+returns a word written after ``rst_n`` fell.
 
 First accepted cycle
 ~~~~~~~~~~~~~~~~~~~~
