@@ -281,6 +281,7 @@ unit:
 	bash tests/unit/bfport/run.sh
 	python3 tests/unit/projection/run_unit.py
 	python3 tests/unit/jacobi/run.py --build build/unit_jacobi
+	bash tests/unit/jacobi/pivot_phase/run.sh
 
 # Own checks of the clock tree and hold buffers, on a database after the tree
 CHECK_DB ?= $(FLOW_BUILD)/final.odb

@@ -74,11 +74,28 @@ or ``design.json``. The final run on commit 6dce518 ended:
 
 The read port change of commit 2351279 changed the draw over all modules. Its survivors are
 30 (``ring_left_q``, survivor 30 above) and 33, which holds ``pivot_phase[1]`` at 1 in
-``pivot_phase == 2'd2`` in the logic of ``u_jacobi.u_ctrl.feed_pair``. Survivor 33 is new
-and has not been analysed, and no test has been added for it. The control-logic draw is the
-same as in run r30. The clear handshake of commit 20c673f changed the draw over all modules
-again, and its survivors are the five analysed above. Mutant 33 of the earlier draw is not
-drawn, so it stays unanalysed.
+``pivot_phase == 2'd2`` in the logic of ``u_jacobi.u_ctrl.feed_pair``. The control-logic
+draw is the same as in run r30. The clear handshake of commit 20c673f changed the draw over
+all modules again, and its survivors are the five analysed above.
+
+Mutant 33 is equivalent. With bit 1 held at 1 the test is true at ``pivot_phase`` 0 and 2
+instead of 2 alone. In ``rtl/jacobi_ctrl.sv`` the test is read only in the branch taken while
+``pivot_reading`` is 1, where it advances ``feed_pair`` and ends the read. A pivot read
+starts at phase 1, goes to 2 and ends there, so ``pivot_phase`` is 1 or 2 whenever
+``pivot_reading`` is 1, and the mutated test never differs where it is read.
+``bash tests/unit/jacobi/pivot_phase/run.sh`` (in ``make unit`` and in CI) proves that
+invariant by k-induction with SBY and Yices on the RTL, with the RTL's own assertions
+removed, and the proof does not pass on a copy that starts the read at phase 0. On commit
+196b7b5 it printed:
+
+.. code-block:: text
+
+   pivot_phase: rtl/jacobi_ctrl.sv: SBY  7:34:47 [rtl] DONE (PASS, rc=0)
+   pivot_phase: faulted copy: SBY  7:34:48 [fault] DONE (UNKNOWN, rc=4)
+
+The step from the invariant to the equivalence, that the test is read only under
+``pivot_reading``, was read from the RTL. No equivalence check of the mutated netlist was
+run, and sign-off's mutant check was not run again on this draw.
 
 The bars are 85% and 70%. Three more mutants of the draw over all modules (3, 6 and 9) were
 proved equivalent and replaced in every run. The first measurement set mutant 104 aside by rule

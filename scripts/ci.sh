@@ -39,6 +39,7 @@ check model python3 -m pytest -q tests/model
 check xcheck bash scripts/xcheck.sh
 check bench-assert make bench-assert
 check read-port-reset bash tests/unit/bfport/run.sh
+check pivot-phase-proof bash tests/unit/jacobi/pivot_phase/run.sh
 check signoff-function signoff_check build/ci/function.log run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants
 check flow make ci-flow
 check lockstep make check-lockstep

@@ -69,7 +69,7 @@ clear handshake.
 | gate simulation | every run from 3 random starts and all ones | 14 of 14 items in both revisions | r31; r33 |
 | equivalence of layout and synthesis | equal | passes in both revisions | r31; r33 |
 | RTL against netlist | equal | passes in both revisions | r31; r33 |
-| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20; the same in revision B; survivor 33 not yet explained | r31; r33; runs/mutants.rst |
+| bench mutants caught | every survivor explained | 28 of 30, control 17 of 20; the same in revision B; survivor 33 equivalent by a proof of its invariant | r31; r33; runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.4% lines, 98.2% branches | r31 |
 
 Where a row gives no figure for revision B, it is revision A's alone.
@@ -85,6 +85,7 @@ Run records are in [runs/](runs/runs.rst). The specification starts at
 
 This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check, every
 bench run built with `--assert` (`reset_stop` included), the read port's core reset bench,
+the proof of the Jacobi control's pivot read phase (with SBY and Yices),
 `signoff run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement with its constraint, macro, supply and floorplan checks, and `signoff run --early`
 on the placed database, the lockstep comparison of the RTL with the synthesized netlist, and
@@ -98,7 +99,7 @@ Other targets:
 | `make bench` | every bench run with Verilator, as sign-off builds them, and `reset_stop` (a core reset while `bf_clk` is stopped), which is outside sign-off's list |
 | `make bench-assert` | the same runs built with `--assert`, so that the RTL's assertions run (in CI) |
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
-| `make unit` | the unit benches of the stream, read port, Jacobi and projection units; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads and stops `bf_clk` across core resets with a model of the core's clear handshake, also runs in CI |
+| `make unit` | the unit benches of the stream, read port, Jacobi and projection units and the pivot read phase proof; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads and stops `bf_clk` across core resets with a model of the core's clear handshake, also runs in CI |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
 | `make flow` | the flow through routing, the routed ECO, the design-rule ECO, fill and GDS (about 2 hours on 8 threads) |
 | `make congestion` | the global route's congestion map, drawn by the GUI off screen |
@@ -115,7 +116,7 @@ Other targets:
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD,
-Yosys (with `read_slang`), Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2 kit under
+Yosys (with `read_slang`), SBY with Yices, Verilator 5, Icarus Verilog, KLayout, the IHP SG13G2 kit under
 `$PDK_ROOT`, and Python 3 with NumPy and pytest. Only `SIGNOFF PASS` from `signoff` counts as
 signed off. The project's own checks cover what sign-off does not measure: the scan shift
 simulation through every chain, the four-state Icarus run, the lockstep comparison of the RTL
@@ -186,8 +187,10 @@ without the scan outputs.
 - The cell count is about 2.6 times the plan's 32,000. At 4, 6 and 8 multipliers synthesis
   gives counts that are all far above it, and 6 is kept (runs/synthesis.rst).
 - Survivor 33 of run r31's mutant draw, which holds `pivot_phase[1]` at 1 in the Jacobi
-  control's `feed_pair` logic, has not been analysed and no test covers it. The draw over
-  the current RTL does not contain it (runs/mutants.rst).
+  control's `feed_pair` logic, is equivalent: `tests/unit/jacobi/pivot_phase/run.sh` proves
+  by k-induction that `pivot_phase` is 1 or 2 while the pivot read runs, the only time the
+  test is read. That the test is read only then was read from the RTL, not proved, and no
+  equivalence check of the mutated netlist was run (runs/mutants.rst).
 - The testbench's core reset check accepts 0 or the old word for any read sampled from 4.5
   `bf_clk` periods before `rst_n` falls to 1.5 after, which is looser than the interface's
   rule (a read sampled before the fall returns its word). The read port bench
