@@ -86,12 +86,13 @@ starts at phase 1, goes to 2 and ends there, so ``pivot_phase`` is 1 or 2 whenev
 ``bash tests/unit/jacobi/pivot_phase/run.sh`` (in ``make unit`` and in CI) proves that
 invariant by k-induction with SBY and Yices on the RTL, with the RTL's own assertions
 removed, and the proof does not pass on a copy that starts the read at phase 0. On commit
-196b7b5 it printed:
+b30efab it printed:
 
 .. code-block:: text
 
-   pivot_phase: rtl/jacobi_ctrl.sv: SBY  7:34:47 [rtl] DONE (PASS, rc=0)
-   pivot_phase: faulted copy: SBY  7:34:48 [fault] DONE (UNKNOWN, rc=4)
+   pivot_phase: rtl/jacobi_ctrl.sv: SBY  7:35:07 [rtl] DONE (PASS, rc=0)
+   pivot_phase: faulted copy: SBY  7:35:08 [fault] DONE (UNKNOWN, rc=4)
+   PASS pivot_phase: proved on the RTL, not proved on the faulted copy
 
 The step from the invariant to the equivalence, that the test is read only under
 ``pivot_reading``, was read from the RTL. No equivalence check of the mutated netlist was
