@@ -328,10 +328,14 @@ of runs r22 to r26, row 30 from trace t1 of revision B's clock arrivals, and row
        through ``u_sync_live`` and ``u_sync_clear``, so the core reset still reaches no
        ``bf_clk`` register between edges. If ``bf_clk`` stops within one edge of the
        acknowledgement's fall and a core reset comes and goes while it is stopped, the core
-       takes the old acknowledgement as its answer. This is safe by reasoning, because nothing
-       can have been published since the previous clear, and it was not simulated.
+       takes the old acknowledgement as its answer. This is safe, because the clear that it
+       answered had acted and nothing can have been published since. The read port unit
+       bench runs that case with its model of the core, not with ``u_wproj``.
      - ``reset_stop`` (eight cases: reads of 0x3F and 0x00 in flight, ``bf_clk`` restarted
        before, during and after the time of the first update's write), which fails on the
        previous design with a word of the new update and with port B reading buffer 0 during
        its write. The read port unit bench's stopped-clock trials, with a core model that
-       follows the handshake, and a variant model that ignores it, which fails.
+       follows the handshake, and a variant model that ignores it, which fails. Its
+       stale-acknowledgement trials stop ``bf_clk`` after the edge at which the synchronized
+       ``pub_live`` rises and pulse ``rst_n`` while it is stopped; a first update asked for
+       meanwhile must be dropped, and the variant model fails there too.

@@ -901,6 +901,107 @@ module tb_bfport;
     monitor_armed = 1'b0;
   endtask
 
+  // Run one trial that stops bf_clk while clear_ack still answers the last core reset
+  // bf_clk stops after the edge at which the synchronized pub_live rises, so clear_ack is still
+  // 1 and falls only at the next edge. A second core reset comes and goes while bf_clk is
+  // stopped, and the core takes the stale clear_ack as the read side's answer to it. The first
+  // update asked for while bf_clk is stopped must be dropped, since clear_ack cannot fall; one
+  // asked for after the restart may be published or dropped, and the next update must be read
+  // back whole. Every monitor of the other trials runs throughout.
+  int stale_trials;
+  int stale_takes;
+  int stale_stopped_drops;
+  int stale_after_published;
+
+  task automatic run_stale_trial();
+    bit     ask_stopped;
+    int     offset;
+    int     hold;
+    int     lead;
+    int     waited;
+    longint restart_edge;
+
+    ask_stopped = stale_trials % 2 == 0;
+    stale_trials++;
+    trial_chan  = 2'($urandom);
+    pattern     = pattern_t'($urandom % PATTERN_COUNT);
+    pass_gaps   = 1'($urandom);
+    offset      = 1 + int'($urandom % (BF_PERIOD - 1));
+    hold        = int'($urandom_range(20 * CLK_PERIOD, 8 * CLK_PERIOD));
+    lead        = int'($urandom_range(40, 4));
+    start_trial();
+
+    // Apply the first update, read the pattern and assert the first core reset with bf_clk running
+    publish_and_apply(trial_chan, release_time);
+    wait_bf_edges(lead);
+    @(posedge bf_grid);
+    #(offset);
+    assert_core_reset();
+    #(hold);
+    rst_n = 1'b1;
+
+    // Stop bf_clk after the edge at which the read side's synchronized pub_live rises
+    waited = 0;
+    do begin
+      @(posedge bf_clk);
+      #1;
+      waited++;
+    end while (!(u_bfport.live_q === 1'b1 && clear_ack === 1'b1) && waited < 200);
+    if (waited >= 200) begin
+      fail("clear_ack", "the read side's synchronized pub_live did not rise within 200 bf_clk edges of the core reset");
+      monitor_armed = 1'b0;
+      return;
+    end
+    set_bf_run(1'b0);
+    stop_trials++;
+    if (clear_ack !== 1'b1) fail("clear_ack", "fell before bf_clk stopped");
+
+    // Pulse the second core reset while bf_clk is stopped
+    #(1 + int'($urandom % (2 * BF_PERIOD)));
+    mark_in_flight();
+    assert_core_reset();
+    #(int'($urandom_range(20 * CLK_PERIOD, 8 * CLK_PERIOD)));
+    rst_n = 1'b1;
+    wait (core_rst_n);
+    repeat (6) @(posedge clk);
+    if (pub_live === 1'b1 && clear_ack === 1'b1) stale_takes++;
+    else fail("pub_live", $sformatf("= %b with clear_ack %b after the second core reset, the stale acknowledgement was not taken",
+                                    pub_live, clear_ack));
+
+    // Ask for the first update while bf_clk is stopped, or after its restart
+    if (ask_stopped) begin
+      core_update(trial_chan);
+      if (update_published) fail("pub_valid", "first update published while bf_clk was stopped with a stale clear_ack");
+      else stale_stopped_drops++;
+    end
+    #(1 + int'($urandom % (4 * BF_PERIOD)));
+    set_bf_run(1'b1);
+    @(posedge bf_clk);
+    restart_edge = $time;
+    if (!ask_stopped) begin
+      repeat (int'($urandom_range(24, 0))) @(posedge clk);
+      core_update(trial_chan);
+      if (update_published) begin
+        stale_after_published++;
+        wait (publish_edges[trial_chan] >= 2);
+        recovered = 0;
+        read_pass(1'b1);
+        wait_bf_edges(6);
+        if (recovered != 64) begin
+          fail("bf_rd_data", $sformatf("returned %0d of the 64 words of channel %0d after the stale acknowledgement",
+                                       recovered, trial_chan));
+        end
+        monitor_armed = 1'b0;
+        return;
+      end
+    end
+
+    // Publish the next update and read it back
+    wait_clear_bound(restart_edge);
+    read_back(trial_chan, restart_edge);
+    monitor_armed = 1'b0;
+  endtask
+
   // Run the bench
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -949,9 +1050,11 @@ module tb_bfport;
     join_none
 
     // Run the trials, the named case first
-    // Every fourth trial stops bf_clk across the first update after the core reset
+    // Every fourth trial stops bf_clk across the first update after the core reset, and every
+    // eighth stops it while clear_ack still answers the last core reset
     for (trial = 0; trial < trials; trial++) begin
       if (trial % 4 == 2) run_stall_trial();
+      else if (trial % 8 == 7) run_stale_trial();
       else run_trial(trial == 0);
       if ((trial + 1) % GROUP == 0 || trial + 1 == trials) begin
         $display("bfport bench: trials %0d to %0d done, %0d with bf_clk stopped, %0d of them across the first update, %0d failures so far",
@@ -975,6 +1078,10 @@ module tb_bfport;
     if (flight_reads == 0) fail("bf_rd_data", "no read was in flight while bf_clk was stopped");
     if (live_low_edges == 0 || ack_edges == 0) fail("clear_ack", "never checked while the synchronized pub_live was low");
     if (write_bursts == 0 || port_b_beside == 0) fail("B_MEN", "port B never read while the core wrote the other buffer");
+    if (stale_trials == 0 || stale_takes != stale_trials || stale_stopped_drops == 0 || stale_after_published == 0) begin
+      fail("clear_ack", $sformatf("stale acknowledgement trials: %0d run, %0d taken, %0d drops while stopped, %0d published after the restart",
+                                  stale_trials, stale_takes, stale_stopped_drops, stale_after_published));
+    end
     $display("bfport bench: %0d trials across the first update, bf_clk restarting %0d times %s, %0d %s and %0d %s; %0d first updates dropped",
              stall_trials, restarts[RESTART_BEFORE], restart_name(RESTART_BEFORE), restarts[RESTART_DURING],
              restart_name(RESTART_DURING), restarts[RESTART_AFTER], restart_name(RESTART_AFTER), stall_drops);
@@ -984,6 +1091,8 @@ module tb_bfport;
              port_b_reads, port_b_beside, write_bursts);
     $display("bfport bench: synchronized pub_live low at %0d bf_clk edges, clear_ack high after %0d", live_low_edges,
              ack_edges);
+    $display("bfport bench: %0d trials stopped bf_clk with a stale clear_ack, taken by the core %0d times; %0d first updates asked for while stopped, all dropped; %0d asked for after the restart and published",
+             stale_trials, stale_takes, stale_stopped_drops, stale_after_published);
 
     // Summarize
     $display("bfport bench: %0d reads checked, %0d of a word, %0d of 0, %0d at the first edge after the fall (%0d returned the word)",

@@ -99,7 +99,7 @@ Other targets:
 | `make bench` | every bench run with Verilator, as sign-off builds them, and `reset_stop` (a core reset while `bf_clk` is stopped), which is outside sign-off's list |
 | `make bench-assert` | the same runs built with `--assert`, so that the RTL's assertions run (in CI) |
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
-| `make unit` | the unit benches of the stream, read port, Jacobi and projection units and the pivot read phase proof; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads and stops `bf_clk` across core resets with a model of the core's clear handshake, also runs in CI |
+| `make unit` | the unit benches of the stream, read port, Jacobi and projection units and the pivot read phase proof; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads and stops `bf_clk` across core resets, also while `clear_ack` still answers the previous one, with a model of the core's clear handshake, also runs in CI |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
 | `make flow` | the flow through routing, the routed ECO, the design-rule ECO, fill and GDS (about 2 hours on 8 threads) |
 | `make congestion` | the global route's congestion map, drawn by the GUI off screen |
@@ -151,8 +151,9 @@ without the scan outputs.
   clear handshake or a release of `rst_n` off the input timing.
 - If `bf_clk` stops within one edge of `clear_ack` falling and a core reset comes and goes
   while it is stopped, the core takes the old acknowledgement as the read port's answer.
-  Nothing can have been published since the clear that it answered, so this is safe by
-  reasoning. It was not simulated.
+  The clear that it answered had acted and nothing can have been published since. The read
+  port bench runs this case in 120 of its 960 trials, with its model of the core's handshake
+  rather than `u_wproj`, and the main bench does not run it.
 - A first update that falls due before the read port has answered a core reset, for example
   while `bf_clk` is stopped, is dropped as the interface states, and the channel then reads
   0 for one more integration. In the read port bench the clear's `pub_live` term is seen
