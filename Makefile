@@ -256,7 +256,7 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Verification
-.PHONY: ci bench bench-assert bench-long xcheck model-test unit
+.PHONY: ci bench bench-assert bench-long xcheck model-test unit planted
 
 ci:
 	bash scripts/ci.sh
@@ -275,6 +275,9 @@ xcheck:
 
 model-test:
 	python3 -m pytest -q tests/model
+
+planted:
+	python3 tests/planted/plant.py
 
 unit:
 	bash tests/unit/stream/run.sh

@@ -32,10 +32,11 @@
     "top": "rfi_engine_tb",
     "files": ["tb/rfi_engine_tb.sv"],
     "inc": ["tb"],
-    "data": ["tests/cases/workload"],
+    "data": ["tests/cases/workload", "tests/cases/element"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=element",
       "+test=bf_stop",
       "+test=reset +seed=1 +verilator+rand+reset+2",
       "+test=reset +seed=2 +recover=0 +verilator+rand+reset+2",

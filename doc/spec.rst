@@ -838,7 +838,15 @@ response of both the model's weights and the exact projection toward the interfe
 be at least 35 dB below the beam's own peak gain.
 ``model/gen_cases.py`` writes the cases in ``tests/cases/`` that the top-level testbench
 reads, in the format of the interface document. Run ``python3 model/gen_cases.py`` from
-the repository root to regenerate them.
+the repository root to regenerate them. The ``workload`` case spreads every interferer
+evenly over the 16 elements. In the ``element`` case one element of each channel also
+picks up a local interferer that no other element sees, so that its diagonal sum holds the
+leading one of the magnitude OR in one accumulator lane alone, at bit 23 against bit 21 or
+lower in the other three lanes. The hot element of each channel and table lies in a
+different lane, each lane twice, and the generator fails a case in which the leading one
+is shared. The bench run ``element`` compares both updates of every channel with the
+model's read data and status words, so there the block shift, the starting value of the
+status word's block exponent, depends on each lane's part of ``bank_mag_or``.
 
 Mutants
 ~~~~~~~

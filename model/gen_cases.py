@@ -10,6 +10,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model import rfi_model as rm
+from model import stream
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
@@ -93,7 +94,85 @@ def workload():
     return case, [len(scene["interferers"]) for scene in WORKLOAD]
 
 
-CASES = {"workload": workload}
+# Local interferers: one element of each channel picks up a source that no other element sees,
+# so that its diagonal sum holds the leading one of the magnitude OR, in one lane alone.
+# The hot element of (channel, table) lies in lane (element % 8) // 2, which takes each lane
+# in turn, in both macros and in both diagonal slots.
+ELEMENT = [
+    dict(local=80, far=[], noise=4.0, nulls=1, beams=[-40, -10, 15, 45]),
+    dict(local=70, far=[(30, -25.0)], noise=4.0, nulls=2, beams=[-50, -5, 25, 55]),
+    dict(local=80, far=[], noise=5.0, nulls=2, beams=[-30, 0, 30, 60]),
+    dict(local=60, far=[(25, -40.0)], noise=4.0, nulls=3, beams=[-60, -20, 10, 40]),
+]
+HOT_ELEMENT = [[0, 3, 4, 7], [9, 10, 13, 14]]
+
+
+def lane_of_element(element):
+    return (element % 8) // 2
+
+
+def element():
+    rng = np.random.default_rng(137)
+    samples = np.zeros((rm.TABLES, rm.CHANNELS, rm.TABLE_SNAPSHOTS, rm.ELEMENTS), dtype=complex)
+    weights = np.zeros((rm.CHANNELS, rm.BEAMS, rm.ELEMENTS), dtype=complex)
+    interferers = {}
+    for chan, scene in enumerate(ELEMENT):
+        for table in range(rm.TABLES):
+            hot = np.zeros(rm.ELEMENTS, dtype=complex)
+            hot[HOT_ELEMENT[table][chan]] = 1.0
+            sources = [(scene["local"], hot)] + [(amplitude, steering(degrees))
+                                                 for amplitude, degrees in scene["far"]]
+            x = np.zeros((rm.TABLE_SNAPSHOTS, rm.ELEMENTS), dtype=complex)
+            for amplitude, a in sources:
+                phase = rng.uniform(0, 2 * np.pi, rm.TABLE_SNAPSHOTS)
+                x += amplitude * np.exp(1j * phase)[:, None] * a[None, :]
+            noise = scene["noise"]
+            x += rng.normal(0, noise, x.shape) + 1j * rng.normal(0, noise, x.shape)
+            samples[table, chan] = quantize(x, -128, 127)
+            interferers[table, chan] = [a for _, a in sources]
+        for beam, degrees in enumerate(scene["beams"]):
+            weights[chan, beam] = beam_weights(degrees, 8000)
+
+    case = rm.Case(samples=samples, weights=weights, written=np.ones((rm.CHANNELS, rm.BEAMS), dtype=bool),
+                   thresholds=[0] * rm.CHANNELS, nulls=[scene["nulls"] for scene in ELEMENT],
+                   interferers=interferers)
+    counts = [1 + len(scene["far"]) for scene in ELEMENT]
+    for chan in range(rm.CHANNELS):
+        case.thresholds[chan] = pick_threshold(case, chan, counts[chan])
+    return case, counts
+
+
+def check_element(case, updates, count):
+    """Each update's leading magnitude bit must lie in the hot element's lane and in no other."""
+    table = stream.slot_map()
+    failures = 0
+    for chan in range(rm.CHANNELS):
+        for number in range(count):
+            sums = updates[chan][number].sums
+            lane_or = [0] * stream.LANES
+            for lane in range(stream.LANES):
+                for re_entry, im_entry in table[lane]:
+                    for i, j in (re_entry, im_entry):
+                        entry = sums[i][j]
+                        parts = (entry,) if isinstance(entry, int) else entry
+                        for part in parts:
+                            lane_or[lane] |= abs(part)
+            top = max(value.bit_length() for value in lane_or) - 1
+            holders = [lane for lane in range(stream.LANES) if lane_or[lane] >> top & 1]
+            hot = HOT_ELEMENT[number % rm.TABLES][chan]
+            rest = max((lane_or[lane].bit_length() - 1 for lane in range(stream.LANES) if lane not in holders),
+                       default=None)
+            print(f"gen_cases: channel {chan} update {number}: hot element {hot}, leading one at bit {top} "
+                  f"in lanes {holders}, other lanes' leading one at bit {rest}", flush=True)
+            if holders != [lane_of_element(hot)] or top < 14:
+                print(f"gen_cases: FAIL channel {chan} update {number}: the leading one is not in lane "
+                      f"{lane_of_element(hot)} alone above bit 13", flush=True)
+                failures += 1
+    return failures
+
+
+CASES = {"workload": workload, "element": element}
+CHECKS = {"element": check_element}
 
 
 # Case files
@@ -167,6 +246,8 @@ def main():
         count = 2
         updates, messages = rm.run_case(case, count)
         failures += check_nulls(case, updates, count, interferer_counts)
+        if name in CHECKS:
+            failures += CHECKS[name](case, updates, count)
         write_case(name, case, updates, messages, count)
     print(f"gen_cases: {'FAIL' if failures else 'PASS'}, {failures} failures", flush=True)
     return 1 if failures else 0

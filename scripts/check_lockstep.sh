@@ -46,6 +46,7 @@ fi
 # The +verilator+rand+reset+2 options are left out, because both copies must start from zero to stay in step.
 runs=(
   "+test=workload"
+  "+test=element"
   "+test=bf_stop"
   "+test=reset +seed=1"
   "+test=reset +seed=2 +recover=0"

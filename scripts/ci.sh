@@ -40,6 +40,7 @@ check xcheck bash scripts/xcheck.sh
 check bench-assert make bench-assert
 check read-port-reset bash tests/unit/bfport/run.sh
 check pivot-phase-proof bash tests/unit/jacobi/pivot_phase/run.sh
+check planted-faults python3 tests/planted/plant.py
 check signoff-function signoff_check build/ci/function.log run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants
 check flow make ci-flow
 check lockstep make check-lockstep

@@ -10,6 +10,7 @@ jobs=${JOBS:-4}
 
 runs=(
   "+test=workload"
+  "+test=element"
   "+test=bf_stop"
   "+test=reset +seed=1 +verilator+rand+reset+2"
   "+test=reset +seed=2 +recover=0 +verilator+rand+reset+2"

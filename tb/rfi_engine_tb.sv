@@ -2072,6 +2072,7 @@ module rfi_engine_tb;
     note($sformatf("run %s, seed %0d, clk %0.3f ns, bf_clk %0.3f ns", test_name, seed, clk_period, bf_period));
     case (test_name)
       "workload": run_workload();
+      "element": run_element();
       "bf_stop": run_bf_stop();
       "reset": run_reset();
       "length": run_length();

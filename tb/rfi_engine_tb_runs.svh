@@ -117,6 +117,25 @@
   endtask
 
   // Stop bf_clk across two updates of channel 0
+  // A local interferer at one element of each channel, so that one lane alone holds the leading one
+  // of the magnitude OR, and the block shift, the status exponent and the weights depend on that lane
+  task automatic run_element();
+    watchdog_ns = 6800.0 * FRAME * clk_period;
+    exact_status = 1'b1;
+    load_case("element");
+    if (!case_loaded)
+      return;
+    power_up(1'b0);
+    release_both(16, 8);
+    send_case_config();
+    wait_queue_empty();
+    note("element case configured, both updates of each channel compared with the model's data and status");
+    for (int c = 0; c < 4; c++) begin
+      wait_status(c, 2);
+      wait_arrival(c, 2);
+    end
+  endtask
+
   task automatic run_bf_stop();
     int sweep;
     if (!$value$plusargs("sweep=%d", sweep))

@@ -136,6 +136,35 @@ def test_case_files_are_current(workload):
     assert len(read_hex(folder / "weights.hex")) == 4 * 4 * 16
 
 
+@pytest.fixture(scope="module")
+def element():
+    case, counts = gen_cases.element()
+    updates, messages = rm.run_case(case, 2)
+    return case, counts, updates, messages
+
+
+def test_element_case_files_are_current(element):
+    case, _, updates, messages = element
+    folder = ROOT / "tests" / "cases" / "element"
+    expect = [w for n in range(2) for c in range(4) for w in updates[c][n].words]
+    status = [w for n in range(2) for c in range(4) for w in messages[c][n]]
+    samples = [rm.pack_iq(int(x.real), int(x.imag), 8) for x in case.samples.reshape(-1)]
+    assert read_hex(folder / "expect.hex") == expect
+    assert read_hex(folder / "status.hex") == status
+    assert read_hex(folder / "config.hex") == [case.length] + case.thresholds + case.nulls
+    assert read_hex(folder / "samples.hex") == samples
+    assert len(read_hex(folder / "weights.hex")) == 4 * 4 * 16
+
+
+def test_element_case_leads_in_one_lane(element):
+    case, counts, updates, _ = element
+    assert gen_cases.check_nulls(case, updates, 2, counts) == 0
+    assert gen_cases.check_element(case, updates, 2) == 0
+    # The hot elements take each lane twice
+    lanes = [gen_cases.lane_of_element(e) for row in gen_cases.HOT_ELEMENT for e in row]
+    assert sorted(lanes) == [0, 0, 1, 1, 2, 2, 3, 3]
+
+
 def test_longest_length_full_scale_does_not_wrap():
     snapshot_terms = rm.unit("stream", "snapshot_terms")
     wrap32 = rm.unit("stream", "wrap32")

@@ -85,7 +85,9 @@ Run records are in [runs/](runs/runs.rst). The specification starts at
 
 This is what `.ci/run` calls. It runs the model's tests, the four-state Icarus check, every
 bench run built with `--assert` (`reset_stop` included), the read port's core reset bench,
-the proof of the Jacobi control's pivot read phase (with SBY and Yices),
+the proof of the Jacobi control's pivot read phase (with SBY and Yices), the planted faults
+(each fault of `tests/planted/plant.py`, written into a copy of the RTL, must fail its bench
+run, and an equivalent rewrite of the same line must pass),
 `signoff run signoff/rfi_engine.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement with its constraint, macro, supply and floorplan checks, and `signoff run --early`
 on the placed database, the lockstep comparison of the RTL with the synthesized netlist, and
@@ -98,6 +100,7 @@ Other targets:
 |---|---|
 | `make bench` | every bench run with Verilator, as sign-off builds them, and `reset_stop` (a core reset while `bf_clk` is stopped), which is outside sign-off's list |
 | `make bench-assert` | the same runs built with `--assert`, so that the RTL's assertions run (in CI) |
+| `make planted` | the planted faults: the lane magnitude OR of `rtl/cov_accum.sv` with lanes 0 and 1 ANDed must fail the `element` run, and the same OR in another order must pass it (in CI) |
 | `make bench-long` | the 65,532-snapshot run, about a minute, outside the sign-off list |
 | `make unit` | the unit benches of the stream, read port, Jacobi and projection units and the pivot read phase proof; the read port bench, which asserts `rst_n` at random offsets from `bf_clk` during reads and stops `bf_clk` across core resets, also while `clear_ack` still answers the previous one, with a model of the core's clear handshake, also runs in CI |
 | `make place` | the flow through placement, restarting from the stage whose inputs changed |
@@ -144,8 +147,9 @@ without the scan outputs.
   runs r32 and r33.
 - The run `reset_stop`, which covers a core reset while `bf_clk` is stopped with reads in
   flight, runs in `make bench` and in CI but not in sign-off's bench list, because sign-off
-  wants all its runs under 40 s together and this one takes about 18 s. Sign-off's bench,
-  mutant and gate-level checks therefore do not run it. It covers one 10.7 us stop, reads of
+  asks for all its runs to take under 40 s together and this one takes about 28 s. Sign-off's
+  eight runs already take 55 s, which its bench check notes (runs/mutants.rst). Sign-off's bench,
+  mutant and gate-level checks therefore do not run `reset_stop`. It covers one 10.7 us stop, reads of
   channel 0 only, `ROT_MULTS` = 6, and restarts of `bf_clk` 3,000 cycles before, 400 cycles
   before and 1,000 cycles after the first update's publish time, not a restart inside the
   clear handshake or a release of `rst_n` off the input timing.
@@ -159,6 +163,14 @@ without the scan outputs.
   0 for one more integration. In the read port bench the clear's `pub_live` term is seen
   only on the internal clear net, because with a core that follows the handshake the
   retimed core reset clears at the same edges.
+- In a trial scene of the `element` case, channel 3 with a local interferer of amplitude 60
+  on element 7 (table 0) or 14 (table 1) and a far one of amplitude 25 at 40 degrees, the
+  direction of beam 3, the model's beam 3 reached -34.8 and -28.7 dB toward the local
+  interferer and -24.5 dB toward the far one, against the 35 dB that `model/gen_cases.py`
+  asks of a case; the exact projector reached -46.9, -56.9 and -38.4 dB. The committed case
+  puts the far interferer at -40 degrees and passes. The RTL follows the model bit for bit in
+  the cases that were run, but it was not run on that scene, and the specification sets no
+  null depth.
 - The flow's timer and sign-off's differ in hold at the fast corner by about 17 to 20 ps:
   revision A +0.015 ns in the flow against +0.032 ns at sign-off in run r31, revision B
   -0.030 against -0.013 ns in run r31, and a scan shift path 20 ps apart in trace t2
