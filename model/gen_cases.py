@@ -94,10 +94,9 @@ def workload():
     return case, [len(scene["interferers"]) for scene in WORKLOAD]
 
 
-# Local interferers: one element of each channel picks up a source that no other element sees,
-# so that its diagonal sum holds the leading one of the magnitude OR, in one lane alone.
-# The hot element of (channel, table) lies in lane (element % 8) // 2, which takes each lane
-# in turn, in both macros and in both diagonal slots.
+# Element case scenes
+# A local interferer reaches one element alone, so that its diagonal sum holds the leading one of the
+# magnitude OR in one lane. The hot elements take each lane twice, in both macros and both diagonal slots.
 ELEMENT = [
     dict(local=80, far=[], noise=4.0, nulls=1, beams=[-40, -10, 15, 45]),
     dict(local=70, far=[(30, -25.0)], noise=4.0, nulls=2, beams=[-50, -5, 25, 55]),

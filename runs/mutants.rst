@@ -71,6 +71,10 @@ or ``design.json``. The final run on commit 6dce518 ended:
      - 28 of 30, 93.3%
      - 17 of 20, 85%
      - 27, 30, 92, 99, 102
+   * - sign-off's function checks alone, commit 82a96da (the ``element`` run added)
+     - 28 of 30, 93.3%
+     - 17 of 20, 85%
+     - 27, 30, 92, 99, 102
 
 The read port change of commit 2351279 changed the draw over all modules. Its survivors are
 30 (``ring_left_q``, survivor 30 above) and 33, which holds ``pivot_phase[1]`` at 1 in
@@ -208,6 +212,50 @@ Bench with assertions
 
 ``JOBS=1 make bench-assert`` on commit 777e1e3 passed all 7 runs in 29.6 s of processor time,
 and the workload gave 45,308 update cycles.
+
+Planted faults
+--------------
+
+One fault from outside sign-off's draw passed every CI test at commit 31d7b8e: in
+``rtl/cov_accum.sv``, line 405, the lane magnitude OR with lanes 0 and 1 ANDed,
+
+.. code-block:: text
+
+   mag_last[retire_chan[RETIRE_DELAY-1]] <= lane_mag_or[0] & lane_mag_or[1] | lane_mag_or[2] | lane_mag_or[3];
+
+It changes ``bank_mag_or`` only where the leading one of the OR lies in lane 0 or lane 1 and
+not in both, and the block shift only where that bit is above bit 13. The ``workload`` case
+spreads every interferer evenly over the 16 elements, the runs built on steering vectors
+give every element the same amplitude, and the stream unit bench drives random vectors,
+so the leading one is shared between lanes in their updates. Written into a copy of the
+RTL, the fault passed all eight earlier bench runs (``reset_stop`` included, built without
+``--assert``) on the tree of commit 82a96da. The stream unit bench compares
+``bank_mag_or`` with the model in every event; it was not run on the fault and was not
+changed.
+
+The ``element`` case (the Verification section of the specification) puts the leading one
+in one lane alone in every update, each lane twice, and the ``element`` run compares every
+update's read data and status with the model. ``python3 tests/planted/plant.py`` writes the
+fault into a copy of the RTL, builds the bench as sign-off builds it and requires the
+``element`` run to fail. It also writes the same OR with its lanes in the reverse order,
+which must pass, so that a failure is known to come from the fault and not from the copy.
+On commit 82a96da it printed:
+
+.. code-block:: text
+
+   planted: lane_or_and at rtl/cov_accum.sv:405, runs +test=element: expected caught, caught (0 passed, 1 failed; first: [ 2378.257 us] FAIL ch0 word 0 read 0x07d00000, which neither the applied nor a published buffer holds)
+   planted: control at rtl/cov_accum.sv:405, runs +test=element: expected passes, passes (1 passed, 0 failed)
+   planted: PASS, 2 of 2 as expected
+
+With the fault, channel 0's first status read ``0x8001 0x0800 0x0005`` against the model's
+``0x8101 0x0800 0x000a``: exponent 5 instead of 10, and no null. The script was seen to
+fail once, on a list that named line 404 for the fault and expected the reordered OR to be
+caught (``planted: FAIL, 0 of 2 as expected``). The fault was not run against the other
+bench runs with the new case in place, and sign-off's draw does not contain it.
+Sign-off's function checks on commit 82a96da passed with the ``element`` run in
+``design.json``: bench 12 of 12 items, with the note that the eight runs take 55 s
+against the 40 s it asks for, coverage 99.42% of lines and 98.22% of branches, and the
+mutants in the table above.
 
 Not checked
 -----------

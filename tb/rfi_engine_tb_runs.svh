@@ -117,8 +117,7 @@
   endtask
 
   // Stop bf_clk across two updates of channel 0
-  // A local interferer at one element of each channel, so that one lane alone holds the leading one
-  // of the magnitude OR, and the block shift, the status exponent and the weights depend on that lane
+  // Run the element case, where one lane alone holds each update's leading magnitude bit
   task automatic run_element();
     watchdog_ns = 6800.0 * FRAME * clk_period;
     exact_status = 1'b1;

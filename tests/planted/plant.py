@@ -1,11 +1,4 @@
-"""Plant one-line RTL faults in copies of the design and run the bench runs that must catch them
-
-Each fault is written into a copy of rtl/ in build/planted/NAME, with tb/, tests/cases/ and
-scripts/run_bench.sh beside it, and the copy's bench is built as sign-off builds it, without
---assert. A fault passes this check when one of its runs fails. The control is an equivalent
-rewrite of the first fault's line: its runs must pass, so that a failing copy is known to fail
-by its fault and not by the copy.
-"""
+"""Planted faults"""
 
 import argparse
 import os
@@ -20,7 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 LANE_OR = ("      mag_last[retire_chan[RETIRE_DELAY-1]] <= "
            "lane_mag_or[0] | lane_mag_or[1] | lane_mag_or[2] | lane_mag_or[3];\n")
 
-# name, file, line, old text, new text, runs, expected verdict
+# Faults and the runs that must catch them
+# The control reorders the same OR, so its run must pass, which shows that a failure comes from the fault.
 FAULTS = [
     ("lane_or_and", "rtl/cov_accum.sv", 405, LANE_OR,
      LANE_OR.replace("lane_mag_or[0] | lane_mag_or[1]", "lane_mag_or[0] & lane_mag_or[1]"),
@@ -34,6 +28,7 @@ FAULTS = [
 
 def prepare(name, path, line, old, new):
     """Copy the sources and plant one fault, or return why it cannot be planted."""
+    # Copy rtl, tb, the cases and the bench script, as the bench script builds from its root
     folder = ROOT / "build" / "planted" / name
     if folder.exists():
         shutil.rmtree(folder)
@@ -56,7 +51,10 @@ def run_fault(fault, jobs):
     folder, problem = prepare(name, path, line, old, new)
     if problem:
         return name, False, problem
+    # Build without --assert, as sign-off does, and run the fault's runs
     log = folder / "bench.log"
+    print(f"planted: {name} written into {folder.relative_to(ROOT)}, building and running {' '.join(runs)}",
+          flush=True)
     with open(log, "w") as handle:
         result = subprocess.run(["bash", "scripts/run_bench.sh", *runs], cwd=folder, stdout=handle,
                                 stderr=subprocess.STDOUT, env=dict(os.environ, JOBS=str(jobs)))
@@ -73,7 +71,7 @@ def run_fault(fault, jobs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Plant RTL faults in copies and run the bench runs that must catch them.")
     parser.add_argument("--jobs", type=int, default=4, help="build jobs of each copy")
     options = parser.parse_args()
 

@@ -92,7 +92,7 @@ run, and an equivalent rewrite of the same line must pass),
 placement with its constraint, macro, supply and floorplan checks, and `signoff run --early`
 on the placed database, the lockstep comparison of the RTL with the synthesized netlist, and
 the scan shift simulation of the placed netlist. It prints `N passed, N failed` and takes
-about 20 minutes.
+about 25 minutes.
 
 Other targets:
 
